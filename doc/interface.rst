@@ -1,0 +1,650 @@
+Interface
+=========
+
+Citadelle-WMB is seen from outside as eight flash-channel ingress ports, one CXL.cache host port, a register ring and the scan ports. Each port partition ``wmb_port`` is also seen by the top through its line bus. This chapter gives every port, register and message, and the outcome wherever two requests meet on one address or resource. It is the reference for verification.
+
+Every signal is active high unless its name ends in ``_n``. A transfer on a valid/ready interface happens at a rising clock edge at which both are high. Bit 0 of a byte lane is the least significant. Byte ``b`` of a 64-byte line is ``data[8*b+7:8*b]``, and ``mask[b]`` marks it valid.
+
+Ports of ``wmb_top``
+--------------------
+
+Channel ``N`` runs from 0 to 7. All host signals are in the ``core_clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, 850 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core and link reset
+   * - ``chN_clk``
+     - in
+     - 1
+     - channel clock, 400 MHz, forwarded with the channel's data
+   * - ``chN_rst_n``
+     - in
+     - 1
+     - channel reset
+   * - ``chN_valid``
+     - in
+     - 1
+     - beat valid (``chN_clk``)
+   * - ``chN_ready``
+     - out
+     - 1
+     - ingress FIFO can take a beat (``chN_clk``)
+   * - ``chN_data``
+     - in
+     - 64
+     - beat data, byte ``j`` lands on line byte ``chN_offset + j``
+   * - ``chN_be``
+     - in
+     - 8
+     - byte enables of ``chN_data``
+   * - ``chN_addr``
+     - in
+     - 46
+     - line address (byte address divided by 64)
+   * - ``chN_offset``
+     - in
+     - 6
+     - line byte at which beat byte 0 lands
+   * - ``d2h_req_valid``
+     - out
+     - 1
+     - D2H request
+   * - ``d2h_req_opcode``
+     - out
+     - 3
+     - see `Host messages`_
+   * - ``d2h_req_addr``
+     - out
+     - 46
+     - line address
+   * - ``d2h_req_cqid``
+     - out
+     - 6
+     - buffer line that owns the request
+   * - ``d2h_req_credit``
+     - in
+     - 1
+     - one request credit returned per cycle asserted
+   * - ``d2h_data_valid``
+     - out
+     - 1
+     - D2H data, one whole line per transfer
+   * - ``d2h_data_fwd``
+     - out
+     - 1
+     - 0: write data for ``d2h_data_tag`` as CQID, 1: snoop data for ``d2h_data_tag`` as UQID
+   * - ``d2h_data_tag``
+     - out
+     - 12
+     - CQID (zero-extended) or UQID
+   * - ``d2h_data_data``
+     - out
+     - 512
+     - line data
+   * - ``d2h_data_credit``
+     - in
+     - 1
+     - one data credit returned per cycle asserted
+   * - ``d2h_rsp_valid``
+     - out
+     - 1
+     - snoop response
+   * - ``d2h_rsp_opcode``
+     - out
+     - 2
+     - see `Host messages`_
+   * - ``d2h_rsp_uqid``
+     - out
+     - 12
+     - UQID of the snoop
+   * - ``d2h_rsp_void``
+     - out
+     - 1
+     - the write with CQID ``d2h_rsp_cqid`` now holds stale data
+   * - ``d2h_rsp_cqid``
+     - out
+     - 6
+     - CQID of the voided write
+   * - ``d2h_rsp_credit``
+     - in
+     - 1
+     - one response credit returned per cycle asserted
+   * - ``h2d_req_valid``
+     - in
+     - 1
+     - snoop
+   * - ``h2d_req_opcode``
+     - in
+     - 2
+     - see `Host messages`_
+   * - ``h2d_req_addr``
+     - in
+     - 46
+     - line address
+   * - ``h2d_req_uqid``
+     - in
+     - 12
+     - snoop tag, returned in the response
+   * - ``h2d_req_credit``
+     - out
+     - 1
+     - one snoop credit returned per cycle asserted
+   * - ``h2d_rsp_valid``
+     - in
+     - 1
+     - host response to a D2H request
+   * - ``h2d_rsp_opcode``
+     - in
+     - 3
+     - see `Host messages`_
+   * - ``h2d_rsp_cqid``
+     - in
+     - 6
+     - CQID of the request answered
+   * - ``h2d_rsp_credit``
+     - out
+     - 1
+     - one response credit returned per cycle asserted
+   * - ``h2d_data_valid``
+     - in
+     - 1
+     - H2D data, one whole line per transfer
+   * - ``h2d_data_cqid``
+     - in
+     - 6
+     - CQID of the RdOwn answered
+   * - ``h2d_data_data``
+     - in
+     - 512
+     - line data
+   * - ``h2d_data_credit``
+     - out
+     - 1
+     - one data credit returned per cycle asserted
+   * - ``ring_clk``
+     - in
+     - 1
+     - register ring clock, 100 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset
+   * - ``ring_in_*``, ``ring_out_*``
+     - in, out
+     - 52
+     - ring flit, see `Register ring`_
+   * - ``scan_clk``
+     - in
+     - 1
+     - shift clock, 100 MHz
+   * - ``scan_mode``
+     - in
+     - 1
+     - 1 selects ``scan_clk`` at every clock root
+   * - ``scan_en``
+     - in
+     - 1
+     - 1 shifts every chain
+   * - ``scan_in``
+     - in
+     - 36
+     - chain inputs, chain ``4p+c`` is chain ``c`` of port ``p``, chains 32 to 35 are the top's own
+   * - ``scan_out``
+     - out
+     - 36
+     - chain outputs, numbered as ``scan_in``
+
+Ports of ``wmb_port``
+---------------------
+
+The port partition has the channel signals without the number, and ``scan_in[3:0]`` and ``scan_out[3:0]`` for its four chains. The line bus and ``line_ready`` are in the ``core_clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     - as at the top
+   * - ``ch_clk``, ``ch_rst_n``, ``ch_valid``, ``ch_ready``, ``ch_data``, ``ch_be``, ``ch_addr``, ``ch_offset``
+     - 
+     - 
+     - as ``chN_*`` at the top
+   * - ``line_valid``
+     - out
+     - 1
+     - a line is held on the bus
+   * - ``line_kind``
+     - out
+     - 1
+     - 1: full line (all 64 bytes valid), 0: partial line
+   * - ``line_addr``
+     - out
+     - 46
+     - line address
+   * - ``line_mask``
+     - out
+     - 64
+     - valid bytes (all ones for a full line)
+   * - ``line_data``
+     - out
+     - 512
+     - line data, bytes outside ``line_mask`` are don't-care
+   * - ``line_ready``
+     - in
+     - 2
+     - bit 1 takes a full line, bit 0 a partial line
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - 
+     - 
+     - as at the top
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - the port's chains
+
+Every output of both levels is driven from a flip-flop, except ``scan_out`` in shift mode.
+
+Channel ingress
+---------------
+
+A beat is taken when ``ch_valid`` and ``ch_ready`` are high at a rising edge of ``ch_clk``. ``ch_ready`` is high whenever the ingress FIFO has room and neither side of the FIFO is in reset, so a source that keeps ``ch_valid`` high sees one beat taken per ``ch_clk`` cycle until the FIFO fills. The FIFO is drained at one beat per ``core_clk`` cycle, which is more than twice the channel's rate, so it fills only while the pipeline stalls on a set conflict or the line bus is held.
+
+Beat byte ``j`` with ``ch_be[j]`` set is written to byte ``ch_offset + j`` of line ``ch_addr``. The outcome of special beats:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Beat
+     - Outcome
+   * - ``ch_be`` is zero
+     - taken and discarded, no line is touched
+   * - an enabled byte would land past byte 63
+     - taken and discarded whole, ``ERRORS`` counts it
+   * - two beats of one channel write one byte
+     - the later beat's value is kept
+   * - beats of two channels write one byte
+     - the order is free, the line ends with one of the two values
+
+Beats of one channel are applied in the order taken. A line leaves the port as a full line once all 64 bytes are valid, or as a partial line when it is evicted by a timeout or a set conflict. Once a line has left, the next beat for its address starts a new line. Lines of one address leave the port in the order in which they were started, so a later line's bytes are always applied over an earlier one's.
+
+Line bus
+--------
+
+The port holds a line on ``line_*`` until it is taken. A line is taken at a rising edge of ``core_clk`` at which ``line_valid`` and ``line_ready[line_kind]`` are high. The port may present its next line in the following cycle. The top may raise ``line_ready`` without a line being held, which takes nothing. ``line_ready`` comes from a flip-flop at the top.
+
+Timeout eviction
+----------------
+
+A line that has taken no beat for ``TIMEOUT`` core cycles is evicted as a partial line no earlier than ``TIMEOUT`` and no later than ``TIMEOUT + 128`` core cycles after its last beat, provided the FIFO leaves the pipeline an empty slot in that window. A timeout eviction never takes a beat's slot. It is held back while a beat for the same line is between lookup and the byte-valid write, and the beat's bytes are then included. ``CTRL.TIMEOUT_EN`` at 0 stops timeout evictions.
+
+Set conflicts and line slots
+----------------------------
+
+The tag table has 32 sets of 2 ways. A beat whose address misses both ways of its set while both are in use evicts the least recently used way as a partial line and then allocates it. A line slot that has been invalidated (full, timed out or chosen as victim) is not reused, and does not hit, until its data has been read out of the merge table. A beat that finds no usable way stalls in lookup until one is free, and the FIFO holds the beats behind it. ``CONFLICTS`` counts the cycles stalled.
+
+Host messages
+-------------
+
+The host port is the transaction interface of the CXL.cache controller that abuts the block. The block sees the controller's write-data buffer only through the D2H data credits.
+
+.. list-table:: D2H request opcodes
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Code
+     - Name
+     - Meaning
+   * - 1
+     - ``RdOwn``
+     - read a line for ownership, for a partial line
+   * - 2
+     - ``ItoMWr``
+     - write a whole line without reading it, for a full line
+   * - 3
+     - ``DirtyEvict``
+     - write back a line owned through ``RdOwn`` and merged
+
+A write (``ItoMWr`` or ``DirtyEvict``) is issued with its data in the same cycle: ``d2h_req_valid`` and ``d2h_data_valid`` with ``d2h_data_fwd`` at 0 and ``d2h_data_tag`` equal to the CQID. It uses one request credit and one data credit. The controller keeps the data in its write-data buffer and answers the host's write pull from there.
+
+.. list-table:: H2D response opcodes
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Code
+     - Name
+     - Meaning
+   * - 1
+     - ``GO``
+     - ownership granted for a ``RdOwn``, the line's data comes on H2D data before or after it
+   * - 2
+     - ``GO_WritePull``
+     - the write is complete and globally observed
+   * - 3
+     - ``GO_WritePull_Drop``
+     - the write is complete, its data was discarded
+   * - 4
+     - ``GO_Err``
+     - the ``RdOwn`` failed, no data follows
+
+.. list-table:: Snoop and response opcodes
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Code
+     - Name
+     - Meaning
+   * - 1, 2, 3
+     - ``SnpInv``, ``SnpData``, ``SnpCur``
+     - snoop opcodes on ``h2d_req_opcode``, all handled alike
+   * - 1
+     - ``RspIHitI``
+     - ``d2h_rsp_opcode``: the block holds no owned copy
+   * - 2
+     - ``RspIFwdM``
+     - ``d2h_rsp_opcode``: the block forwards the modified line on D2H data with ``d2h_data_fwd`` at 1, and gives it up
+
+Credits
+~~~~~~~
+
+Every channel is credited. After a core reset the block holds no D2H credit, and the controller returns its credits afresh. The block returns its own H2D credits one per cycle from the fourth core cycle after it leaves reset: 4 snoop credits, 4 response credits and 2 data credits. It returns a credit in the cycle after it frees the slot.
+
+The controller must advertise at least 2 D2H data credits. A write is issued only while the block holds at least 2 data credits, so the last one is always left for snoop data and a snoop can be answered while every write waits for the host.
+
+Buffer lines
+~~~~~~~~~~~~
+
+Every line granted from a port is written into one of 64 buffer lines, whose index is the CQID of every request made for it. A live buffer line has an address tag and one of these states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - State
+     - Meaning
+   * - ``PARKED``
+     - full line waiting for credit, or for an earlier write of its address to complete
+   * - ``WAIT_RDOWN``
+     - partial line waiting for credit or for an earlier write of its address
+   * - ``OWN_WAIT``
+     - ``RdOwn`` issued, waiting for ``GO`` and data in either order
+   * - ``MERGED``
+     - ``GO`` and data taken, data merged under the inverted mask, waiting for write credit
+   * - ``WRITE_PEND``
+     - write issued, waiting for ``GO_WritePull`` or ``GO_WritePull_Drop``
+
+A line is freed when its write completes, when a snoop takes its data, or on ``GO_Err``. At most 32 lines are in ``OWN_WAIT`` at once, the number of RdOwn tracker entries.
+
+For each address there is at most one line in ``OWN_WAIT``, ``MERGED`` or ``WRITE_PEND`` (the older line) and at most one in ``PARKED`` or ``WAIT_RDOWN`` (the newer line). A newer line makes no request until the older line is freed. Requests for lines of different addresses go out in grant order, as credits allow.
+
+Ordering on one address or resource
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - granted line, address matches no live buffer line, full, with a request credit and 2 data credits
+     - written into a free buffer line and issued as ``ItoMWr`` in the same cycle, state ``WRITE_PEND``
+   * - as above without credit
+     - ``PARKED``, issued in grant order when credit returns
+   * - granted partial line, no match
+     - ``WAIT_RDOWN``, then ``RdOwn`` in grant order when a request credit is free
+   * - granted line matches a line in ``PARKED``, ``WAIT_RDOWN``, ``OWN_WAIT`` or ``MERGED``
+     - written into that line under its own mask, mask added, so the newer bytes are on top. A ``WAIT_RDOWN`` line whose mask becomes full turns ``PARKED``
+   * - granted line matches only a line in ``WRITE_PEND``
+     - written into a new buffer line, ``PARKED`` or ``WAIT_RDOWN``, which makes no request until the older line is freed
+   * - H2D data for a line in ``OWN_WAIT``
+     - written under the inverted accumulated mask, so bytes from the ports win
+   * - H2D data and a granted line want the buffer's write port in one cycle
+     - the granted line writes, the H2D data waits in its holding register, and a waiting H2D beat stops the next grant
+   * - snoop matches a line in ``OWN_WAIT`` before its ``GO``
+     - ``RspIHitI`` at once, the line carries on
+   * - snoop matches a line in ``OWN_WAIT`` after ``GO``, before data
+     - waits for the data, then ``RspIFwdM`` with the merged line, and the line is freed without a write
+   * - snoop matches a line in ``MERGED``
+     - ``RspIFwdM`` with the line, freed without a write
+   * - snoop matches a line in ``WRITE_PEND``
+     - ``RspIFwdM`` with the line and ``d2h_rsp_void`` for its CQID, the line stays until its write completes
+   * - snoop matches only ``PARKED`` or ``WAIT_RDOWN`` lines, or no line
+     - ``RspIHitI`` at once
+   * - ``GO_Err`` for a ``RdOwn``
+     - the line is freed without a write and ``HOST_ERRORS`` counts it
+   * - no tracker entry or no free buffer line
+     - partial lines are not granted, full lines are granted only while a buffer line is free
+
+A snoop never waits for a D2H request or its credit. It may wait for a response credit, for a data credit (at most one, reserved as above), and for the data of a line that has its ``GO``. The controller must not let a voided write's data reach memory, and ignores the void for a write already pulled.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk`` from ``ring_in_*`` at the top, through the top's node and ports 0 to 7 in order, back to ``ring_out_*``. Each node registers the flit, so a flit takes 9 ``ring_clk`` cycles around the ring when no node acts on it. The ring has no flow control.
+
+.. list-table:: Flit fields
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``ring_*_valid``
+     - 1
+     - a flit is present
+   * - ``ring_*_kind``
+     - 3
+     - 0 read, 1 write, 4 acknowledge, 5 retry, 6 error
+   * - ``ring_*_hop``
+     - 4
+     - nodes to pass before the target, 0 for the top's node, ``p+1`` for port ``p``
+   * - ``ring_*_tag``
+     - 4
+     - set by the ring master, returned unchanged
+   * - ``ring_*_addr``
+     - 8
+     - register byte address
+   * - ``ring_*_data``
+     - 32
+     - write data, or read data in an acknowledge
+
+A node forwards a request whose ``hop`` is not zero with ``hop`` decremented, and forwards acknowledge, retry and error flits unchanged. A request whose ``hop`` is zero is the node's own:
+
+- If the node has no access open and its core logic is out of reset, it takes the request and the slot leaves the node empty. The access crosses to ``core_clk`` and back. The node then sends an acknowledge (read data or the written data) in the first empty slot that reaches it.
+- If an access is open or the core logic is in reset, the node replaces the request with a retry flit carrying the same tag, address and data. The master sends it again.
+- If a core reset starts while an access is open, the node ends the access with an error flit instead of an acknowledge. A write so ended may or may not have taken effect.
+
+After ``ring_rst_n`` is sampled high at a rising edge ``k`` of ``ring_clk``, every node handles flits from edge ``k + 3`` on. A ring reset drops any flit in flight and any open access, and leaves the registers as they were.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. Unused bits read 0. A write to a read-only register or an unused address is acknowledged and has no effect, and a read of an unused address returns 0.
+
+.. list-table:: Port registers
+   :header-rows: 1
+   :widths: 10 18 10 12 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - 0x1
+     - bit 0 ``TIMEOUT_EN``
+   * - 0x04
+     - ``TIMEOUT``
+     - RW
+     - 0x400
+     - bits 15:0, idle core cycles before a timeout eviction, 1 to 65535 (0 acts as 1)
+   * - 0x08
+     - ``ERRORS``
+     - RC
+     - 0
+     - bits 15:0, beats dropped for crossing byte 63, saturating, cleared by any write
+   * - 0x0C
+     - ``BEATS``
+     - RO
+     - 0
+     - beats taken from the FIFO, wrapping
+   * - 0x10
+     - ``FULL_LINES``
+     - RO
+     - 0
+     - full lines taken by the top, wrapping
+   * - 0x14
+     - ``PARTIAL_LINES``
+     - RO
+     - 0
+     - partial lines taken by the top, wrapping
+   * - 0x18
+     - ``CONFLICTS``
+     - RO
+     - 0
+     - core cycles stalled by set conflicts, wrapping
+   * - 0x1C
+     - ``ID``
+     - RO
+     - 0x574D4250
+     - block identifier
+
+.. list-table:: Top registers
+   :header-rows: 1
+   :widths: 10 18 10 12 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - 0x1
+     - bit 0 ``GRANT_EN``, 0 stops the arbiter from granting
+   * - 0x04
+     - ``CREDITS``
+     - RO
+     - 0
+     - bits 7:0 request, 15:8 data and 23:16 response credits held
+   * - 0x08
+     - ``HOST_ERRORS``
+     - RC
+     - 0
+     - bits 15:0, ``GO_Err`` responses, saturating, cleared by any write
+   * - 0x0C
+     - ``WRITES``
+     - RO
+     - 0
+     - writes issued, wrapping
+   * - 0x10
+     - ``RDOWNS``
+     - RO
+     - 0
+     - ``RdOwn`` requests issued, wrapping
+   * - 0x14
+     - ``SNOOPS``
+     - RO
+     - 0
+     - snoops answered, wrapping
+   * - 0x18
+     - ``LIVE``
+     - RO
+     - 0
+     - bits 6:0 live buffer lines, bits 13:8 lines in ``OWN_WAIT``
+   * - 0x1C
+     - ``ID``
+     - RO
+     - 0x574D4254
+     - block identifier
+
+Resets
+------
+
+Each reset input is asynchronous to every clock. Inside, each is synchronized by two flip-flops of its own clock and then applied synchronously, so every flip-flop is a scan flip-flop. Every clock must run while any reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Reset
+     - Minimum low
+     - What it clears
+   * - ``core_rst_n``
+     - 100 ns
+     - every port's core logic and FIFO read side, the top's logic, credits, buffer lines and open ring accesses. It is also a reset of the CXL.cache link
+   * - ``chN_rst_n``
+     - 100 ns
+     - that channel's ingress FIFO and its beats. Lines already merged stay where they are
+   * - ``ring_rst_n``
+     - 60 ns
+     - every ring node's flit register and open access. Registers keep their values
+
+The minimum covers the slowest path that each reset must complete: 100 ns is 40 ``ch_clk`` cycles and 10 ``ring_clk`` cycles, enough for the FIFO handshake below in both directions and for the ring nodes to see a core reset. Resets may overlap in any way, and a reset may start in any cycle of a transfer between clocks.
+
+Core reset
+~~~~~~~~~~
+
+When ``core_rst_n`` falls, the channel side of every FIFO lowers ``ch_ready`` first, and the port's core logic enters reset only once that has been seen back in ``core_clk``. No beat is taken while the logic behind the channel port is in reset. Beats taken before ``ch_ready`` fell and still in the FIFO are discarded. The host interface takes no H2D message and issues no D2H message while in reset. The abutting controller resets its side of the link with the block, discards messages in flight and returns its credits afresh, so after a core reset there is no credit, no buffer line and no snoop outstanding. Lines that the ports held are lost.
+
+Seen at the pins, a core reset behaves as follows. Edges are counted in each clock from the first rising edge after ``core_rst_n`` falls, which is edge 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Bound
+   * - ``chN_ready`` is low
+     - from ``chN_clk`` edge 6 on, until the reset ends
+   * - ``d2h_*_valid`` and ``h2d_*_credit`` are low
+     - from ``core_clk`` edge 4 on, until the reset ends
+   * - a port's ``line_valid`` is low
+     - from ``core_clk`` edge 20 on, until the reset ends
+   * - ring nodes answer their requests with retry
+     - from ``ring_clk`` edge 6 on, until the reset ends
+   * - ``chN_ready`` rises again
+     - no earlier than ``core_clk`` edge 4 after ``core_rst_n`` is sampled high
+
+A beat taken before ``chN_ready`` falls may be applied or discarded, and the bench must accept either.
+
+Channel reset
+~~~~~~~~~~~~~
+
+When ``ch_rst_n`` falls, the channel side lowers ``ch_ready`` and holds its write pointer until the read side reports that it is in reset. Only then is the write pointer cleared, so the read side never compares a cleared write pointer with an old read pointer. The read side discards what the FIFO holds. ``ch_ready`` rises again only once both sides are out of reset and each has seen the other leave it. The first beat offered after that is taken normally. Seen at the pins, ``ch_ready`` is low from the third ``ch_clk`` edge that samples ``ch_rst_n`` low until the reset ends.
+
+Ring reset
+~~~~~~~~~~
+
+See `Register ring`_.
+
+Scan
+----
+
+In shift mode ``scan_mode`` and ``scan_en`` are 1. A clock multiplexer at the root of every functional clock tree selects ``scan_clk``, and every flip-flop shifts on its chain. The port has four chains and the top thirty-six, as ``scan_in`` lists. In functional mode both are 0.
