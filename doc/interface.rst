@@ -267,6 +267,11 @@ The port partition has the channel signals without the number, and ``scan_in[3:0
 
 Every output of both levels is driven from a flip-flop, except ``scan_out`` in shift mode.
 
+Latency
+-------
+
+A beat taken at a ``chN_clk`` edge reaches the FIFO output no later than the fourth ``core_clk`` edge after the second ``chN_clk`` edge that follows it. From the FIFO output to ``d2h_req_valid`` of the ``ItoMWr`` that carries it, a beat that completes a full line takes at most 10 ``core_clk`` cycles when no other line contends and the D2H channels have credit. Seen at the pins, the limit is therefore 2 ``chN_clk`` cycles plus 14 ``core_clk`` cycles.
+
 Channel ingress
 ---------------
 
@@ -430,7 +435,9 @@ Ordering on one address or resource
    * - snoop matches a line in ``MERGED``
      - ``RspIFwdM`` with the line, freed without a write
    * - snoop matches a line in ``WRITE_PEND``
-     - ``RspIFwdM`` with the line and ``d2h_rsp_void`` for its CQID, the line stays until its write completes
+     - ``RspIFwdM`` with the line and ``d2h_rsp_void`` for its CQID, the line stays until its write completes but is no longer owned
+   * - snoop matches a line in ``WRITE_PEND`` that an earlier snoop has voided
+     - ``RspIHitI`` at once
    * - snoop matches only ``PARKED`` or ``WAIT_RDOWN`` lines, or no line
      - ``RspIHitI`` at once
    * - ``GO_Err`` for a ``RdOwn``

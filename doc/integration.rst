@@ -1,0 +1,160 @@
+Integration
+===========
+
+You integrate Citadelle-WMB as one hard block, ``wmb_top``, of about 400 by 330 um. It contains eight copies of the port partition ``wmb_port``, one per flash channel, and the top's own logic at the east end of a central spine. The CXL.cache controller abuts the block's east edge. The channel controllers connect at the north and south edges, each above or below its own port, and the register ring and the scan ports are on the west edge. The pins, messages and registers are defined in the Interface chapter. This chapter lists what the surrounding chip must provide.
+
+Placement and pins
+------------------
+
+The ports stand in two rows of four facing the spine. Ports 0 to 3 form the north row, west to east, and are mirrored about the x axis so that their channel edge faces north. Ports 4 to 7 form the south row, west to east, as drawn. The pins of channel ``N`` sit on the die edge directly over port ``N``, so you should place each channel controller opposite its port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Edge
+     - Pins
+     - Neighbour
+   * - east
+     - ``d2h_*``, ``h2d_*``, ``core_clk``, ``core_rst_n``
+     - CXL.cache controller, clock generator
+   * - north
+     - ``ch0_*`` to ``ch3_*``, west to east
+     - channel controllers 0 to 3
+   * - south
+     - ``ch4_*`` to ``ch7_*``, west to east
+     - channel controllers 4 to 7
+   * - west
+     - ``ring_*``, ``scan_*``
+     - ring master, scan controller
+
+The block routes its signals on M1 to M7. M8 and M9 over the block carry its own power grid and must not be used for chip signals.
+
+CXL.cache controller
+--------------------
+
+The host port is the transaction interface of the controller, not the link itself. The block relies on the controller for the following:
+
+- The controller must take a write's request and its data in the same cycle into its own write-data buffer, and answer the host's write pull from that buffer. The D2H data credits count the free entries of that buffer.
+- It must advertise at least two D2H data credits. The block issues a write only while it holds at least two, so that one is always left for snoop data.
+- When ``d2h_rsp_void`` is asserted with a CQID, it must keep that write's data from reaching memory. If the data has already been pulled, it ignores the void.
+- It must report the completion of every write with ``GO_WritePull`` or ``GO_WritePull_Drop``. The block keeps the line, and answers snoops to its address, until then.
+- It must reset its side of the link whenever ``core_rst_n`` is low, discard the messages in flight, and advertise its credits afresh after the reset. The block leaves reset with no credit, no buffer line and no snoop outstanding.
+- It may reorder its answers to different requests and send a snoop at any time. It must not hold back a snoop's answer behind a D2H request, because the block answers snoops without waiting for one.
+
+Credits, opcodes and the outcome of every meeting of two requests on one address are given in the Interface chapter, sections Host messages and Ordering on one address or resource.
+
+Channel controllers
+-------------------
+
+Each channel controller forwards its own 400 MHz clock on ``chN_clk`` together with its data, and the channel's budget counts from that clock's edge at the block's pin. A controller must keep ``chN_valid`` and the beat stable until ``chN_ready`` takes it, and must expect ``chN_ready`` to stay low during any reset of the channel or the core. Beats that were taken just before a core reset may be applied or discarded.
+
+Register ring
+-------------
+
+The ring master drives ``ring_in_*`` and reads ``ring_out_*`` on ``ring_clk``. The ring has no flow control. The master must send a request again when it comes back as a retry flit, and treat an error flit as an access that may or may not have taken effect. After a ring reset it may send its first flit at the edge given in the Interface chapter, section Register ring.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Clock
+     - Frequency
+     - Source and use
+   * - ``core_clk``
+     - 850 MHz
+     - chip clock generator, ports and top
+   * - ``ch0_clk`` to ``ch7_clk``
+     - 400 MHz
+     - forwarded by each channel controller, write side of its FIFO
+   * - ``ring_clk``
+     - 100 MHz
+     - chip, register ring
+   * - ``scan_clk``
+     - 100 MHz
+     - tester, shift mode only
+
+All functional clocks are asynchronous to each other, and every crossing inside the block is synchronized. Every clock must run while any reset is low, because each reset is applied synchronously and its handshakes cross between domains. This holds for the channel clocks too, so a channel controller must keep forwarding its clock while it is held in reset.
+
+The host budget counts from the mean ``core_clk`` arrival at the block's registers. You must balance the controller's own ``core_clk`` registers to that mean arrival. The block's Liberty arcs count from its ``core_clk`` pin and include it at each corner. The block's insertion delay from its ``core_clk`` pin is at most 600 ps.
+
+Resets
+------
+
+``core_rst_n``, ``ch0_rst_n`` to ``ch7_rst_n`` and ``ring_rst_n`` are active low and asynchronous to every clock. Each is synchronized inside the block, so you can drive it from any domain or from a pad. Each must stay low for at least its minimum length, and the resets may overlap in any way. The lengths and what each reset clears are given in the Interface chapter, section Resets.
+
+A core reset is also a link reset. You must tie the controller's link reset to ``core_rst_n`` or to the same source, so that neither side comes out of reset with the other's credits.
+
+Timing at the boundary
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Interface
+     - Outside budget
+     - Counted from
+   * - host, ``d2h_*`` and ``h2d_*``
+     - 470 ps in and out
+     - mean ``core_clk`` arrival at the block's registers
+   * - channel, ``chN_*``
+     - 1.25 ns in and out
+     - the edge of ``chN_clk`` at the pin
+   * - ring, ``ring_*``
+     - 5 ns in and out
+     - mean ``ring_clk`` arrival
+   * - scan, in shift mode
+     - 5 ns in and out
+     - ``scan_clk``
+
+Every output of the block is driven from a flip-flop, except ``scan_out`` in shift mode. In functional mode ``scan_mode`` and ``scan_en`` must be held at 0.
+
+Power
+-----
+
+The block is fed through M8 and M9 from a bump array with a VDD and a VSS bump at least every 50 um. The static IR-drop limit of 3 % per rail is measured from the bumps and is shared between the levels, 1.0 % inside a port and 2.0 % in the top's grid, because the two drops add. Any drop in the package and the bumps is outside the block's budget. The macros alone draw about 110 mW, and the Specification chapter, section Layers and power, gives the breakdown.
+
+Scan
+----
+
+The block has 36 scan chains, four in each port and four in the top's own logic. Chain ``4p + c`` is chain ``c`` of port ``p``, and chains 32 to 35 are the top's. In shift mode you must set ``scan_mode`` and ``scan_en`` to 1 and clock ``scan_clk`` at up to 100 MHz. A clock multiplexer at the root of every functional tree then selects ``scan_clk``, and every flip-flop shifts. The chains are ordered by clock group and by placement. Their lengths are known only after the scan chains are stitched, and will be given with the hand-off views.
+
+Hand-off views
+--------------
+
+The views below will be built by the project's Makefile into ``build/handoff/``. None of them has been built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - View
+     - Levels
+     - Notes
+   * - GDS
+     - ``wmb_port``, ``wmb_top``
+     - the top's GDS contains the eight port instances
+   * - LEF abstract
+     - ``wmb_port``, ``wmb_top``
+     - pins, obstructions and supply pins
+   * - Liberty
+     - ``wmb_port``, ``wmb_top``
+     - one file per corner (SS and FF), written from constraints without a driving cell
+   * - netlist
+     - ``wmb_port``, ``wmb_top``
+     - final, with scan chains stitched
+   * - SPEF
+     - ``wmb_port``, ``wmb_top``
+     - one file per corner, from the routed layout
+   * - SDC
+     - ``wmb_port``, ``wmb_top``
+     - one file per mode (``func`` and ``shift``)
+   * - scheduled-skew list
+     - ``wmb_port``, ``wmb_top``
+     - every scheduled clock pin with its reason, its planned offset and its routed offset at each corner
+
+The macro timing rests on a typical-only view with a 10 % derate, so every figure in the Liberty views that involves a macro is an estimate.
