@@ -139,3 +139,58 @@ A second set of cases came from reading the plan against the requirements, and n
      - serious
      - A node that cannot take an access replaces it with a retry flit, and the master sends it again. An access cut by a core reset ends with an error flit.
      - ``wmb_port_tb +test=ring_retry``, with two writes to one node in consecutive ring cycles, an access during a core reset and a core reset during an open access (planned)
+
+Review of the changes
+---------------------
+
+The fixes of the second round changed the architecture, so the changed design was reviewed again in the same way, by working cases through the Interface and Specification chapters. Nothing was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-22
+     - The host sends ``GO`` for line A and then snoops A. If the snoop reaches the block first, it is answered ``RspIHitI``, the host gives A to another agent, and the later ``DirtyEvict`` overwrites that agent's bytes. ``GO_WritePull`` overtaken by a snoop forwards stale data in the same way.
+     - serious
+     - The controller delivers every H2D response and data before any snoop that the host sent after it, and the block applies responses and data before a snoop of the same cycle.
+     - host protocol model. ``wmb_top_tb +test=snoop_same_cycle`` (planned)
+   * - DR-23
+     - A granted line merges into a ``MERGED`` line in the cycle in which that line is read for its write. The read returns the old row, and the granted bytes are lost when the line is freed.
+     - serious
+     - A line stops taking merges in the cycle in which it is read for a write or a snoop's data, and counts as ``WRITE_PEND`` from then on, so the granted line becomes the newer line.
+     - ``wmb_top_tb +test=merge_at_issue`` (planned)
+   * - DR-24
+     - Eligibility registered one cycle ahead of the grant lets three grants see the last free buffer line. A full line then arrives with no line to hold it and is lost.
+     - serious
+     - The arbiter reserves a buffer line, and for a partial line a tracker entry, at the grant.
+     - ``wmb_top_tb +test=buffer_full`` (planned)
+   * - DR-25
+     - Every write holds its buffer line until the host completes it, so the sustained rate is at most 64 lines per completion time, and one line per cycle needs completion within 64 core cycles.
+     - serious
+     - None in this release. The limit is stated in the Interface chapter, section Buffer lines, and in the integration notes, and the throughput figure is measured with a controller that completes writes within that time. A table of pending writes without their data, with the controller forwarding a pending write's data, is the change to make if the chip's host is slower.
+     - ``wmb_top_tb +test=workload`` figure ``d2h_gbps`` (planned)
+   * - DR-26
+     - A beat one cycle behind the beat that fills line A still hits A's slot and writes the merge row as it is read out. A beat two cycles behind ORs onto the full row and queues the line a second time, after which the slot's next occupant leaves as a false full line.
+     - serious
+     - The invalidation of a line that becomes full reaches the next lookup in the same cycle, and a line is queued only in the cycle its row becomes all ones.
+     - port pipeline model. ``wmb_port_tb +test=full_line_back_to_back`` (planned)
+   * - DR-27
+     - A queued line needs its address from the tag table and its mask from the valid table, whose read ports serve beats every cycle. Reading them for evictions either takes beat slots or blocks the sets.
+     - serious
+     - Each eviction-queue entry holds the line's slot, address, mask and kind, taken when it is queued. The queue has 8 entries, and a full queue stalls lookup, so only the merge table is read for a line.
+     - port pipeline model. ``wmb_port_tb +test=line_bus_held`` (planned)
+   * - DR-28
+     - A ring master that sends a flit every cycle and resends every retry at once leaves no empty slot, so a node's acknowledge never leaves and every later request to it is retried for ever.
+     - serious
+     - The master keeps at most one request open per node and leaves an empty slot in every 9 cycles. An acknowledge then leaves within 100 ``ring_clk`` cycles.
+     - ``wmb_port_tb +test=ring_retry`` (planned)
+   * - DR-29
+     - The top's own logic counts to about 25,000 cells (tags, masks, two 64-way compares, the spine selection), not 16,000.
+     - minor
+     - The estimate is raised in the Specification chapter. The locked ceiling of 32,000 still holds, and the synthesized count is recorded at the first synthesis.
+     - top synthesis cell count (planned)

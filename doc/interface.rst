@@ -309,7 +309,13 @@ A line that has taken no beat for ``TIMEOUT`` core cycles is evicted as a partia
 Set conflicts and line slots
 ----------------------------
 
-The tag table has 32 sets of 2 ways. A beat whose address misses both ways of its set while both are in use evicts the least recently used way as a partial line and then allocates it. A line slot that has been invalidated (full, timed out or chosen as victim) is not reused, and does not hit, until its data has been read out of the merge table. A beat that finds no usable way stalls in lookup until one is free, and the FIFO holds the beats behind it. ``CONFLICTS`` counts the cycles stalled.
+The tag table has 32 sets of 2 ways. A beat whose address misses both ways of its set while both are in use evicts the least recently used way that is not pending as a partial line, and then allocates it. A beat of the victim's address that is already between lookup and the byte-valid write is included in the victim's line.
+
+A line slot that has been invalidated (full, timed out or chosen as victim) is pending until its data has been read out of the merge table. A pending slot is not reused and does not hit. The invalidation of a line that becomes full is seen by the lookup of the beat one cycle behind it, so that beat starts a new line. A line is queued once, in the cycle its byte-valid row becomes all ones, or when it is evicted.
+
+The eviction queue holds, for each line waiting to leave, its slot, address, mask and kind, taken when the line is queued, so reading a line out uses only the merge table's read port, which beats never use. The queue has 8 entries. A beat or eviction enters lookup only while the queue can take every line that the stages ahead of it may still queue, so a line bus held by the top stalls the pipeline once the queue is full, and the FIFO then fills.
+
+A beat that finds no usable way (both ways pending, or one pending and the other holding another address) stalls in lookup until one is free, and the FIFO holds the beats behind it. ``CONFLICTS`` counts the cycles in which a beat is stalled for a conflict, a pending slot or a full queue.
 
 Host messages
 -------------
@@ -401,9 +407,13 @@ Every line granted from a port is written into one of 64 buffer lines, whose ind
    * - ``WRITE_PEND``
      - write issued, waiting for ``GO_WritePull`` or ``GO_WritePull_Drop``
 
-A line is freed when its write completes, when a snoop takes its data, or on ``GO_Err``. At most 32 lines are in ``OWN_WAIT`` at once, the number of RdOwn tracker entries.
+A line is freed when its write completes, when a snoop takes its data, or on ``GO_Err``. A partial line takes one of the 32 RdOwn tracker entries at its grant, and gives it back when it leaves ``OWN_WAIT`` or when it merges into a live line and needs none. At the grant the arbiter also reserves a buffer line, so a line taken from a port always finds one.
 
-For each address there is at most one line in ``OWN_WAIT``, ``MERGED`` or ``WRITE_PEND`` (the older line) and at most one in ``PARKED`` or ``WAIT_RDOWN`` (the newer line). A newer line makes no request until the older line is freed. Requests for lines of different addresses go out in grant order, as credits allow.
+A line stops taking merges in the cycle in which it is read for its write or for a snoop's data. From that cycle it counts as ``WRITE_PEND`` for every line that arrives, so a line that would have merged into it becomes the newer line instead.
+
+For each address there is at most one line in ``OWN_WAIT``, ``MERGED`` or ``WRITE_PEND`` (the older line) and at most one in ``PARKED`` or ``WAIT_RDOWN`` (the newer line). A newer line makes no request until the older line is freed, and it does not hold back the requests of other addresses. Requests for lines of different addresses go out in grant order, as credits allow.
+
+Every buffer line is held from its grant until its write completes. The sustained write rate is therefore at most 64 lines per host completion time. The full rate of one line per core cycle needs the controller to complete writes within 64 core cycles (75 ns) of their issue, and with a longer completion time the rate falls in proportion.
 
 Ordering on one address or resource
 -----------------------------------
@@ -445,7 +455,11 @@ Ordering on one address or resource
    * - no tracker entry or no free buffer line
      - partial lines are not granted, full lines are granted only while a buffer line is free
 
-A snoop never waits for a D2H request or its credit. It may wait for a response credit, for a data credit (at most one, reserved as above), and for the data of a line that has its ``GO``. The controller must not let a voided write's data reach memory, and ignores the void for a write already pulled.
+A snoop never waits for a D2H request or its credit. It may wait for a response credit, for a data credit (at most one, reserved as above), and for the data of a line that has its ``GO``. The controller must not let a voided write's data reach memory, and ignores the void for a write already pulled. It frees the credit of snoop data without waiting for any write pull.
+
+Snoops are answered in the order they arrive, and a second snoop of one address sees the state that the first left. The controller delivers every H2D response and H2D data before any snoop that the host sent after it. Within one cycle the block applies, in this order: H2D responses, H2D data, the snoop, then the granted line. A granted line never merges into a line that a snoop frees in the same cycle. It starts a new line.
+
+H2D data that arrives before ``GO`` is kept and merged, and a snoop in between is answered ``RspIHitI``. The host never sends data with or before ``GO_Err``. A host message for a CQID that does not expect it (a ``GO`` or data for a free line, a second ``GO``, data for a line that has not issued ``RdOwn``) is ignored and counted in ``HOST_ERRORS``.
 
 Register ring
 -------------
@@ -464,10 +478,10 @@ The ring runs on ``ring_clk`` from ``ring_in_*`` at the top, through the top's n
      - a flit is present
    * - ``ring_*_kind``
      - 3
-     - 0 read, 1 write, 4 acknowledge, 5 retry, 6 error
+     - 0 read, 1 write, 4 acknowledge, 5 retry, 6 error, other codes are forwarded unchanged
    * - ``ring_*_hop``
      - 4
-     - nodes to pass before the target, 0 for the top's node, ``p+1`` for port ``p``
+     - nodes to pass before the target, 0 for the top's node, ``p+1`` for port ``p``, and 0 in every answer
    * - ``ring_*_tag``
      - 4
      - set by the ring master, returned unchanged
@@ -478,18 +492,22 @@ The ring runs on ``ring_clk`` from ``ring_in_*`` at the top, through the top's n
      - 32
      - write data, or read data in an acknowledge
 
+The ring master keeps at most one request open per node, and leaves at least one empty slot in every 9 consecutive ``ring_clk`` cycles, so every node finds an empty slot for its answer. A request whose ``hop`` is above 8 passes every node and leaves at ``ring_out_*`` unanswered.
+
 A node forwards a request whose ``hop`` is not zero with ``hop`` decremented, and forwards acknowledge, retry and error flits unchanged. A request whose ``hop`` is zero is the node's own:
 
 - If the node has no access open and its core logic is out of reset, it takes the request and the slot leaves the node empty. The access crosses to ``core_clk`` and back. The node then sends an acknowledge (read data or the written data) in the first empty slot that reaches it.
 - If an access is open or the core logic is in reset, the node replaces the request with a retry flit carrying the same tag, address and data. The master sends it again.
-- If a core reset starts while an access is open, the node ends the access with an error flit instead of an acknowledge. A write so ended may or may not have taken effect.
+- If a core reset starts while an access is open, the node ends the access with an error flit instead of an acknowledge. A write so ended may or may not have taken effect. An access that the registers had already answered when the reset started may end with either flit.
+
+Retry and error flits carry the request's own address and data. With the master's empty slots, an acknowledge leaves the node within 100 ``ring_clk`` cycles of the request. The node returns to rest before it takes the next request, so a request that arrives after the acknowledge has left is never retried.
 
 After ``ring_rst_n`` is sampled high at a rising edge ``k`` of ``ring_clk``, every node handles flits from edge ``k + 3`` on. A ring reset drops any flit in flight and any open access, and leaves the registers as they were.
 
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. Unused bits read 0. A write to a read-only register or an unused address is acknowledged and has no effect, and a read of an unused address returns 0.
+Addresses are byte addresses of 32-bit registers, and an address whose two low bits are not zero is unused. Unused bits read 0. Counters are 32 bits wide. A write to a read-only register or an unused address is acknowledged and has no effect, and a read of an unused address returns 0.
 
 .. list-table:: Port registers
    :header-rows: 1
@@ -509,12 +527,12 @@ Addresses are byte addresses of 32-bit registers. Unused bits read 0. A write to
      - ``TIMEOUT``
      - RW
      - 0x400
-     - bits 15:0, idle core cycles before a timeout eviction, 1 to 65535 (0 acts as 1)
+     - bits 15:0, idle core cycles before a timeout eviction, 1 to 65535. A written 0 reads back as 0 and acts as 1
    * - 0x08
      - ``ERRORS``
-     - RC
+     - RW
      - 0
-     - bits 15:0, beats dropped for crossing byte 63, saturating, cleared by any write
+     - bits 15:0, beats dropped for crossing byte 63, saturating. Any write clears it, and a drop in the cycle of the write is counted after the clear
    * - 0x0C
      - ``BEATS``
      - RO
@@ -562,9 +580,9 @@ Addresses are byte addresses of 32-bit registers. Unused bits read 0. A write to
      - bits 7:0 request, 15:8 data and 23:16 response credits held
    * - 0x08
      - ``HOST_ERRORS``
-     - RC
+     - RW
      - 0
-     - bits 15:0, ``GO_Err`` responses, saturating, cleared by any write
+     - bits 15:0, ``GO_Err`` responses, saturating. Any write clears it, and an error in the cycle of the write is counted after the clear
    * - 0x0C
      - ``WRITES``
      - RO
@@ -644,7 +662,7 @@ A beat taken before ``chN_ready`` falls may be applied or discarded, and the ben
 Channel reset
 ~~~~~~~~~~~~~
 
-When ``ch_rst_n`` falls, the channel side lowers ``ch_ready`` and holds its write pointer until the read side reports that it is in reset. Only then is the write pointer cleared, so the read side never compares a cleared write pointer with an old read pointer. The read side discards what the FIFO holds. ``ch_ready`` rises again only once both sides are out of reset and each has seen the other leave it. The first beat offered after that is taken normally. Seen at the pins, ``ch_ready`` is low from the third ``ch_clk`` edge that samples ``ch_rst_n`` low until the reset ends.
+When ``ch_rst_n`` falls, the channel side lowers ``ch_ready`` and holds its write pointer until the read side reports that it is in reset. Only then is the write pointer cleared, so the read side never compares a cleared write pointer with an old read pointer. The read side discards what the FIFO holds. Beats already past the FIFO are applied. ``ch_ready`` rises again only once both sides are out of reset and each has seen the other leave it. The first beat offered after that is taken normally. Seen at the pins, ``ch_ready`` is low from the third ``ch_clk`` edge that samples ``ch_rst_n`` low until the reset ends.
 
 Ring reset
 ~~~~~~~~~~
