@@ -136,7 +136,7 @@ Eviction-pending line slots
 
 A line slot is invalidated when its line becomes full, times out or is chosen as a conflict victim. Its data still sits in the merge macros until R has read it, and the read can wait behind other lines when the top holds the line bus. Each line index therefore carries an eviction-pending bit. It is set at invalidation and cleared when the merge row has been read into R. A pending slot neither hits nor is allocated. A beat that finds no usable way in its set stalls in L1, the FIFO holds the beats behind it, and ``CONFLICTS`` counts the stalled cycles. Without this rule a later beat of a new line could allocate the slot and write its bytes into a row that still holds the old line.
 
-The eviction queue holds line indices in the order in which the lines were invalidated. It has one entry per line slot (64), so it can never overflow. Lines of one address therefore leave the port in the order in which they were started.
+The eviction queue holds, in the order of invalidation, each waiting line's slot, address, mask and kind, taken when the line is queued, so that reading a line out needs only the merge macros' read port, which beats never use. It has 8 entries. A beat enters L1 only while the queue can take every line that the stages ahead of it may still queue, so a line bus held by the top stalls the pipeline once the queue is full. A line is queued once, in the cycle its byte-valid row becomes all ones or when it is evicted, and the invalidation of a line that becomes full in V reaches the lookup in L1 in the same cycle. Lines of one address therefore leave the port in the order in which they were started.
 
 Timeout eviction
 ~~~~~~~~~~~~~~~~
@@ -146,7 +146,7 @@ Each line has an idle timer against the programmed ``TIMEOUT``. A partial evicti
 Set conflicts
 ~~~~~~~~~~~~~
 
-A beat that misses both ways of its set while both hold live lines is the one case that stalls the pipeline in normal operation. The missing beat holds L1 and F. Its victim is the least recently used way, whose address is already in L1's tag data. The victim's mask and data are read through the stalled beat's own slot, the victim is invalidated and leaves as a partial line, and the beat allocates the freed way once its slot is no longer pending. No bubble from F is needed, which would never reach L1 past the stalled beat.
+A beat that misses both ways of its set while both hold live lines is the one case that stalls the pipeline in normal operation. The missing beat holds L1 and F. Its victim is the least recently used way, whose address is already in L1's tag data. The victim's mask is read through the stalled beat's own slot and queued with its address, the victim is invalidated and leaves as a partial line once R has read its merge row, and the beat allocates the freed way once its slot is no longer pending. No bubble from F is needed, which would never reach L1 past the stalled beat.
 
 Top level
 ---------
@@ -212,7 +212,7 @@ Latency and throughput
      - 9
      - limit 10
 
-Each port absorbs one beat per core cycle (6.8 GB/s) and the top issues one line per core cycle (54.4 GB/s), against 25.6 GB/s from the eight channels together. Only a set conflict or an eviction-pending slot stalls a port, and both are counted in ``CONFLICTS``.
+Each port absorbs one beat per core cycle (6.8 GB/s) and the top issues one line per core cycle (54.4 GB/s), against 25.6 GB/s from the eight channels together. Only a set conflict, an eviction-pending slot or a full eviction queue stalls a port, and all three are counted in ``CONFLICTS``.
 
 Sizing parameter
 ----------------
