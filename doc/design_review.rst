@@ -177,12 +177,12 @@ The fixes of the second round changed the architecture, so the changed design wa
    * - DR-26
      - A beat one cycle behind the beat that fills line A still hits A's slot and writes the merge row as it is read out. A beat two cycles behind ORs onto the full row and queues the line a second time, after which the slot's next occupant leaves as a false full line.
      - serious
-     - The invalidation of a line that becomes full reaches the next lookup in the same cycle, and a line is queued only in the cycle its row becomes all ones.
+     - The invalidation of a line that becomes full reaches the lookup one cycle behind in the same cycle, a beat already past lookup joins the full line, and a line is queued only in the cycle its row becomes all ones.
      - port pipeline model. ``wmb_port_tb +test=full_line_back_to_back`` (planned)
    * - DR-27
      - A queued line needs its address from the tag table and its mask from the valid table, whose read ports serve beats every cycle. Reading them for evictions either takes beat slots or blocks the sets.
      - serious
-     - Each eviction-queue entry holds the line's slot, address, mask and kind, taken when it is queued. The queue has 8 entries, and a full queue stalls lookup, so only the merge table is read for a line.
+     - A line that can leave at once is read out directly. A queued line's address and mask are read again through a lookup slot that the FIFO leaves empty or that a stalled beat gives up, so no beat slot is taken and a stalled beat cannot block the line it waits for.
      - port pipeline model. ``wmb_port_tb +test=line_bus_held`` (planned)
    * - DR-28
      - A ring master that sends a flit every cycle and resends every retry at once leaves no empty slot, so a node's acknowledge never leaves and every later request to it is retried for ever.

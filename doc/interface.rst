@@ -235,7 +235,7 @@ The port partition has the channel signals without the number, and ``scan_in[3:0
    * - ``line_kind``
      - out
      - 1
-     - 1: full line (all 64 bytes valid), 0: partial line
+     - 1: full line (all 64 bytes valid), 0: partial line. An evicted line whose 64 bytes are all valid is sent as full
    * - ``line_addr``
      - out
      - 46
@@ -304,18 +304,18 @@ The port holds a line on ``line_*`` until it is taken. A line is taken at a risi
 Timeout eviction
 ----------------
 
-A line that has taken no beat for ``TIMEOUT`` core cycles is evicted as a partial line no earlier than ``TIMEOUT`` and no later than ``TIMEOUT + 128`` core cycles after its last beat, provided the FIFO leaves the pipeline an empty slot in that window. A timeout eviction never takes a beat's slot. It is held back while a beat for the same line is between lookup and the byte-valid write, and the beat's bytes are then included. ``CTRL.TIMEOUT_EN`` at 0 stops timeout evictions.
+A line that has taken no beat for ``TIMEOUT`` core cycles is evicted as a partial line. ``line_valid`` for it rises no earlier than ``TIMEOUT`` and no later than ``TIMEOUT + 128`` core cycles after its last beat, provided the line bus is free, the FIFO leaves the pipeline empty slots and no other line expires in the same window. Each further line that expires with it may add 16 cycles. A timeout eviction never takes a beat's slot. It is held back while a beat for the same line is between lookup and the byte-valid write, and the beat's bytes are then included. ``CTRL.TIMEOUT_EN`` at 0 stops timeout evictions.
 
 Set conflicts and line slots
 ----------------------------
 
 The tag table has 32 sets of 2 ways. A beat whose address misses both ways of its set while both are in use evicts the least recently used way that is not pending as a partial line, and then allocates it. A beat of the victim's address that is already between lookup and the byte-valid write is included in the victim's line.
 
-A line slot that has been invalidated (full, timed out or chosen as victim) is pending until its data has been read out of the merge table. A pending slot is not reused and does not hit. The invalidation of a line that becomes full is seen by the lookup of the beat one cycle behind it, so that beat starts a new line. A line is queued once, in the cycle its byte-valid row becomes all ones, or when it is evicted.
+A line slot that has been invalidated (full, timed out or chosen as victim) is pending until its data has been read out of the merge table. A pending slot is not reused and does not hit. A line is queued once, in the cycle its byte-valid row becomes all ones, or when it is evicted. A beat that has already passed lookup when its line becomes full joins that line, and its bytes leave with it. The next beat of the address, one cycle behind, sees the invalidation and starts a new line.
 
-The eviction queue holds, for each line waiting to leave, its slot, address, mask and kind, taken when the line is queued, so reading a line out uses only the merge table's read port, which beats never use. The queue has 8 entries. A beat or eviction enters lookup only while the queue can take every line that the stages ahead of it may still queue, so a line bus held by the top stalls the pipeline once the queue is full, and the FIFO then fills.
+A line that can go to the line bus register at once is read out directly. Otherwise its slot waits in the eviction queue, which has an entry for every slot. A queued line's address and mask are read again from the tag and valid tables through a lookup slot that the FIFO leaves empty, or that a stalled beat gives up, so a waiting line never takes a beat's slot and a stalled beat can never block the line that it waits for.
 
-A beat that finds no usable way (both ways pending, or one pending and the other holding another address) stalls in lookup until one is free, and the FIFO holds the beats behind it. ``CONFLICTS`` counts the cycles in which a beat is stalled for a conflict, a pending slot or a full queue.
+A beat that finds no usable way (both ways pending, or one pending and the other holding another address) stalls in lookup until one is free, and the FIFO holds the beats behind it. ``CONFLICTS`` counts the cycles in which a beat is stalled for a conflict or a pending slot.
 
 Host messages
 -------------

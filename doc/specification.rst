@@ -107,10 +107,10 @@ A beat is one FIFO word of data, byte enables, line address and line offset (see
      - tag data, two 46-bit compares, bypass, hit or victim way into the hit flip-flops
    * - W
      - 2
-     - merge macro write, tag write on allocation, valid macro read address
+     - merge macro write, tag write on allocation, valid macro write of the beat's bytes under the bit mask (the whole row on allocation), valid macro read
    * - V
      - 3
-     - old byte-valid row (or the bypassed row, or zero on allocation) OR the new bytes, valid macro write, full flag
+     - old byte-valid row (zero on allocation) OR the new bytes, full flag
    * - E
      - 4
      - eviction queue, merge macro read address for the line
@@ -126,7 +126,7 @@ The lookup-insert hazard resolves in one cycle. The tag macros are read at the e
 The bypasses are as follows:
 
 - An insert or an invalidation held in W or V replaces the macro's tag and valid bit for its ``{set, way}`` in the compare of the beats behind it. Two beats of a new line therefore both see it, and no beat hits the line's previous occupant.
-- A byte-valid row written in V replaces the row that the valid macro returns to the beat in W behind it, because the macro returns the old row when both happen at one edge.
+- The byte-valid row is written in W, under the macro's bit mask, with only the beat's own bytes set, and an allocating beat writes the whole row so that the previous occupant's bits are cleared. A later beat's read therefore already holds every earlier beat's bytes, and only its own bytes are added in V. This takes the place of the plan's row bypass from V and keeps every valid-macro input on a flip-flop.
 - A beat that allocates a way takes zero as its old byte-valid row, never the previous occupant's row.
 
 Note that the bypass selection sits after the compares. The macro tag and the bypassed tags are compared in parallel, and only a select follows the macro's data, so the macro read, one 46-bit compare and a 2:1 select make up the L1 path.
@@ -136,7 +136,7 @@ Eviction-pending line slots
 
 A line slot is invalidated when its line becomes full, times out or is chosen as a conflict victim. Its data still sits in the merge macros until R has read it, and the read can wait behind other lines when the top holds the line bus. Each line index therefore carries an eviction-pending bit. It is set at invalidation and cleared when the merge row has been read into R. A pending slot neither hits nor is allocated. A beat that finds no usable way in its set stalls in L1, the FIFO holds the beats behind it, and ``CONFLICTS`` counts the stalled cycles. Without this rule a later beat of a new line could allocate the slot and write its bytes into a row that still holds the old line.
 
-The eviction queue holds, in the order of invalidation, each waiting line's slot, address, mask and kind, taken when the line is queued, so that reading a line out needs only the merge macros' read port, which beats never use. It has 8 entries. A beat enters L1 only while the queue can take every line that the stages ahead of it may still queue, so a line bus held by the top stalls the pipeline once the queue is full. A line is queued once, in the cycle its byte-valid row becomes all ones or when it is evicted, and the invalidation of a line that becomes full in V reaches the lookup in L1 in the same cycle. Lines of one address therefore leave the port in the order in which they were started.
+A line that can go to the line bus register at once is read out directly. Otherwise its slot waits in the eviction queue, which has an entry for every slot, in the order of invalidation. A queued line's address and mask are read again from the tag and valid macros through a lookup slot that the FIFO leaves empty or that a stalled beat gives up, so waiting lines never take a beat's slot. A line is queued once, in the cycle its byte-valid row becomes all ones or when it is evicted. A beat already past L1 when its line becomes full joins that line, and the next beat of the address sees the invalidation in L1 and starts a new line. Lines of one address therefore leave the port in the order in which they were started.
 
 Timeout eviction
 ~~~~~~~~~~~~~~~~
@@ -146,7 +146,7 @@ Each line has an idle timer against the programmed ``TIMEOUT``. A partial evicti
 Set conflicts
 ~~~~~~~~~~~~~
 
-A beat that misses both ways of its set while both hold live lines is the one case that stalls the pipeline in normal operation. The missing beat holds L1 and F. Its victim is the least recently used way, whose address is already in L1's tag data. The victim's mask is read through the stalled beat's own slot and queued with its address, the victim is invalidated and leaves as a partial line once R has read its merge row, and the beat allocates the freed way once its slot is no longer pending. No bubble from F is needed, which would never reach L1 past the stalled beat.
+A beat that misses both ways of its set while both hold live lines is the one case that stalls the pipeline in normal operation. The missing beat holds L1 and F. Its victim is the least recently used way, whose address is already in L1's tag data. The victim's mask is read through the stalled beat's own slot, the victim is invalidated and leaves as a partial line once R has read its merge row, and the beat allocates the freed way once its slot is no longer pending. No bubble from F is needed, which would never reach L1 past the stalled beat.
 
 Top level
 ---------
@@ -212,7 +212,7 @@ Latency and throughput
      - 9
      - limit 10
 
-Each port absorbs one beat per core cycle (6.8 GB/s) and the top issues one line per core cycle (54.4 GB/s), against 25.6 GB/s from the eight channels together. Only a set conflict, an eviction-pending slot or a full eviction queue stalls a port, and all three are counted in ``CONFLICTS``.
+Each port absorbs one beat per core cycle (6.8 GB/s) and the top issues one line per core cycle (54.4 GB/s), against 25.6 GB/s from the eight channels together. Only a set conflict or an eviction-pending slot stalls a port, and both are counted in ``CONFLICTS``.
 
 Sizing parameter
 ----------------
