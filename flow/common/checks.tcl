@@ -1,0 +1,106 @@
+# Stage checks
+
+# Read constraints and refuse unmatched objects
+# Every warning printed while the SDC is read is taken as a fault, because
+# an unmatched get_ports or get_pins only warns and leaves paths untimed.
+proc read_constraints {path} {
+  utl::teeStringBegin
+  read_sdc $path
+  set sdc_log [utl::teeStringEnd]
+  set faults [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} $sdc_log]
+  if {[llength $faults] > 0} {
+    puts "check constraints: FAIL, [llength $faults] warning(s) while reading $path"
+    exit 1
+  }
+  puts "check constraints: pass, $path read without warnings"
+}
+
+# Refuse unconstrained endpoints
+# Only the summary lines of check_setup count. Notes on timing models pass.
+proc check_constrained {} {
+  set report $::env(OUT_DIR)/check_setup.rpt
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
+  set report_file [open $report]
+  set setup_log [read $report_file]
+  close $report_file
+  set faults [regexp -all -inline -line {^Warning: There (?:is|are) \d+ .*$} $setup_log]
+  if {[llength $faults] > 0} {
+    puts "check endpoints: FAIL, [join $faults { }] (listed in $report)"
+    exit 1
+  }
+  puts "check endpoints: pass, every endpoint constrained and clocked"
+}
+
+# Refuse illegal macro placement
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  if {$grid <= 0} { set grid 1 }
+  set boxes {}
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {![$inst isFixed]} {
+      puts "check macros: $name is not fixed"
+      incr faults
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      puts "check macros: $name lies outside the die"
+      incr faults
+    }
+    foreach coordinate $corners {
+      if {$coordinate % $grid != 0} {
+        puts "check macros: $name is off the manufacturing grid"
+        incr faults
+      }
+    }
+    foreach other $boxes {
+      lassign $other other_name x0 y0 x1 y1
+      if {[lindex $corners 0] < $x1 && $x0 < [lindex $corners 2] && [lindex $corners 1] < $y1 && $y0 < [lindex $corners 3]} {
+        puts "check macros: $name overlaps $other_name"
+        incr faults
+      }
+    }
+    lappend boxes [list $name {*}$corners]
+  }
+  if {$faults > 0} {
+    puts "check macros: FAIL, $faults fault(s)"
+    exit 1
+  }
+  puts "check macros: pass, [llength $boxes] macros fixed, inside the die and apart"
+}
+
+# Refuse unconnected supply pins
+# Before legalization the cells' rails are off the rows, so only the grid's own
+# shapes are traced then.
+proc check_supplies {{legal 1}} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} { continue }
+      if {[$iterm getNet] eq "NULL"} {
+        if {$open < 10} { puts "check supplies: [$inst getName]/[[$iterm getMTerm] getName] is unconnected" }
+        incr open
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    set options [expr {$legal ? {} : {-floorplanning}}]
+    if {[catch {check_power_grid -net $net {*}$options} message]} {
+      puts "check supplies: FAIL, $net grid: $message"
+      exit 1
+    }
+  }
+  if {$open > 0} {
+    puts "check supplies: FAIL, $open supply pin(s) unconnected"
+    exit 1
+  }
+  puts "check supplies: pass, every supply pin on VDD or VSS and both grids joined"
+}

@@ -1,0 +1,131 @@
+# Layout stages
+
+export FLOW_HOME
+export THREADS
+
+FLOW_COMMON := flow/common/kit_abstracts.tcl flow/common/kit_timing.tcl flow/common/checks.tcl \
+	flow/common/timing_setup.tcl flow/common/reports.tcl flow/common/run_stage.tcl
+PORT_SETTINGS := flow/port/settings.tcl
+TOP_SETTINGS := flow/top/settings.tcl
+
+.PHONY: place-port global-place-port views-port place-top global-place-top floorplan-check \
+	floorplan-check-fails pictures
+
+# Run one stage: $(call layout_stage,LEVEL FOLDER,SCRIPT,SDC)
+# The log keeps every line and the console gets the project's own progress lines.
+define layout_stage
+	@echo "layout: $(notdir $(2)) of $(notdir $(1)), log in $(1)/$(basename $(notdir $(2))).log"
+	@OUT_DIR=$(abspath $(1)) NETLIST=$(abspath $(1))/synth.v SDC=$(abspath $(3)) \
+		STAGE_SCRIPT=$(abspath $(2)) $(PNR) flow/common/run_stage.tcl < /dev/null \
+		> $(1)/$(basename $(notdir $(2))).log 2>&1; status=$$?; \
+		grep -E '^(check|floorplan|scan|timing|worst|area|views|power|stage)' $(1)/$(basename $(notdir $(2))).log; \
+		grep -E '^ +-?[0-9]+\.[0-9] +[0-9]+  ' $(1)/$(basename $(notdir $(2))).log | head -20; \
+		if [ $$status -ne 0 ]; then tail -15 $(1)/$(basename $(notdir $(2))).log; exit 1; fi
+endef
+
+# Port stages
+PORT_SDC := constraints/wmb_port.func.sdc
+
+$(PORT_DIR)/1_floorplan.stamp: FORCE $(PORT_DIR)/synth.v
+	$(call content_stamp,$(PORT_DIR)/synth.v $(PORT_SDC) $(PORT_SETTINGS) $(FLOW_COMMON) flow/port/floorplan.tcl flow/port/power.tcl)
+
+$(PORT_DIR)/1_floorplan.odb: $(PORT_DIR)/1_floorplan.stamp
+	$(call layout_stage,$(PORT_DIR),flow/port/floorplan.tcl,$(PORT_SDC))
+
+$(PORT_DIR)/2_scan.stamp: FORCE $(PORT_DIR)/1_floorplan.odb
+	$(call content_stamp,$(PORT_DIR)/1_floorplan.def flow/common/scan_swap.tcl flow/port/scan.tcl)
+
+$(PORT_DIR)/2_scan.odb: $(PORT_DIR)/2_scan.stamp
+	$(call layout_stage,$(PORT_DIR),flow/port/scan.tcl,$(PORT_SDC))
+
+$(PORT_DIR)/3_global_place.stamp: FORCE $(PORT_DIR)/2_scan.odb
+	$(call content_stamp,$(PORT_DIR)/2_scan.def $(PORT_SDC) $(PORT_SETTINGS) $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/port/global_place.tcl)
+
+$(PORT_DIR)/3_global_place.odb: $(PORT_DIR)/3_global_place.stamp
+	$(call layout_stage,$(PORT_DIR),flow/port/global_place.tcl,$(PORT_SDC))
+
+$(PORT_DIR)/4_place.stamp: FORCE $(PORT_DIR)/3_global_place.odb
+	$(call content_stamp,$(PORT_DIR)/3_global_place.def $(PORT_SDC) $(FLOW_COMMON) flow/port/place.tcl)
+
+$(PORT_DIR)/4_place.odb: $(PORT_DIR)/4_place.stamp
+	$(call layout_stage,$(PORT_DIR),flow/port/place.tcl,$(PORT_SDC))
+
+# Port views for the top
+# Each corner is written in a session of its own, so no view takes another corner's delays.
+PORT_CORNERS := SS TT FF
+
+$(PORT_DIR)/views.stamp: FORCE $(PORT_DIR)/4_place.odb
+	$(call content_stamp,$(PORT_DIR)/4_place.def $(PORT_SDC) flow/port/views.tcl)
+
+$(PORT_DIR)/wmb_port.lef: $(PORT_DIR)/views.stamp
+	@for corner in $(PORT_CORNERS); do \
+		echo "layout: views of wmb_port at $$corner"; \
+		CORNER=$$corner OUT_DIR=$(abspath $(PORT_DIR)) SDC=$(abspath $(PORT_SDC)) \
+		STAGE_SCRIPT=$(abspath flow/port/views.tcl) $(PNR) flow/common/run_stage.tcl < /dev/null \
+		> $(PORT_DIR)/views_$$corner.log 2>&1 || { tail -15 $(PORT_DIR)/views_$$corner.log; exit 1; }; \
+		grep -E '^views' $(PORT_DIR)/views_$$corner.log; \
+	done
+
+global-place-port: $(PORT_DIR)/3_global_place.odb
+place-port: $(PORT_DIR)/4_place.odb
+views-port: $(PORT_DIR)/wmb_port.lef
+
+# Top stages
+TOP_SDC := constraints/wmb_top.func.sdc
+TOP_PORT_VIEWS := $(PORT_DIR)/wmb_port.lef $(foreach corner,$(PORT_CORNERS),$(PORT_DIR)/wmb_port_$(corner).lib)
+
+$(TOP_DIR)/1_floorplan.stamp: FORCE $(TOP_DIR)/synth.v $(PORT_DIR)/wmb_port.lef
+	$(call content_stamp,$(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_PORT_VIEWS) flow/top/floorplan.tcl flow/top/power.tcl flow/top/port_views.tcl)
+
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.stamp
+	$(call layout_stage,$(TOP_DIR),flow/top/floorplan.tcl,$(TOP_SDC))
+
+$(TOP_DIR)/2_scan.stamp: FORCE $(TOP_DIR)/1_floorplan.odb
+	$(call content_stamp,$(TOP_DIR)/1_floorplan.def flow/common/scan_swap.tcl flow/top/scan.tcl)
+
+$(TOP_DIR)/2_scan.odb: $(TOP_DIR)/2_scan.stamp
+	$(call layout_stage,$(TOP_DIR),flow/top/scan.tcl,$(TOP_SDC))
+
+$(TOP_DIR)/3_global_place.stamp: FORCE $(TOP_DIR)/2_scan.odb
+	$(call content_stamp,$(TOP_DIR)/2_scan.def $(TOP_SDC) $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_PORT_VIEWS) flow/common/scan_stitch.tcl flow/top/global_place.tcl)
+
+$(TOP_DIR)/3_global_place.odb: $(TOP_DIR)/3_global_place.stamp
+	$(call layout_stage,$(TOP_DIR),flow/top/global_place.tcl,$(TOP_SDC))
+
+$(TOP_DIR)/4_place.stamp: FORCE $(TOP_DIR)/3_global_place.odb
+	$(call content_stamp,$(TOP_DIR)/3_global_place.def $(TOP_SDC) $(FLOW_COMMON) $(TOP_PORT_VIEWS) flow/top/place.tcl)
+
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.stamp
+	$(call layout_stage,$(TOP_DIR),flow/top/place.tcl,$(TOP_SDC))
+
+global-place-top: $(TOP_DIR)/3_global_place.odb
+place-top: $(TOP_DIR)/4_place.odb
+
+# Floorplan and scan check
+# floorplan-check-fails passes only when the check refuses the bad settings in tests/cases.
+check_floorplan = LEVEL=$(1) DEF=$(abspath $(2)) SETTINGS=$(abspath $(3)) PORT_LEF=$(abspath $(PORT_DIR))/wmb_port.lef \
+	OUT_DIR=$(abspath $(dir $(2))) STAGE_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
+	$(OPENROAD) flow/common/run_stage.tcl < /dev/null > $(4) 2>&1; status=$$?; \
+	grep -E '^(floorplan check|  )' $(4)
+
+floorplan-check: $(PORT_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
+	@$(call check_floorplan,wmb_port,$(PORT_DIR)/4_place.def,$(PORT_SETTINGS),$(PORT_DIR)/check_floorplan.log); \
+		test $$status -eq 0
+	@$(call check_floorplan,wmb_top,$(TOP_DIR)/4_place.def,$(TOP_SETTINGS),$(TOP_DIR)/check_floorplan.log); \
+		test $$status -eq 0
+
+floorplan-check-fails: $(PORT_DIR)/4_place.odb
+	@$(call check_floorplan,wmb_port,$(PORT_DIR)/4_place.def,tests/cases/wmb_port_bad_settings.tcl,$(PORT_DIR)/check_floorplan_bad.log); \
+		if [ $$status -eq 0 ]; then echo "floorplan check: bad case passed, which is a fault"; exit 1; \
+		else echo "floorplan check: bad case refused as expected"; fi
+
+# Layout pictures
+pictures: $(PORT_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
+	@QT_QPA_PLATFORM=offscreen DEF=$(abspath $(PORT_DIR))/4_place.def IMAGE=$(abspath $(BUILD))/wmb_port.png \
+		STAGE_SCRIPT=$(abspath flow/common/picture.tcl) $(OPENROAD) flow/common/run_stage.tcl < /dev/null \
+		> $(PORT_DIR)/picture.log 2>&1 || { tail $(PORT_DIR)/picture.log; exit 1; }
+	@QT_QPA_PLATFORM=offscreen DEF=$(abspath $(TOP_DIR))/4_place.def IMAGE=$(abspath $(BUILD))/wmb_top.png \
+		PORT_LEF=$(abspath $(PORT_DIR))/wmb_port.lef \
+		STAGE_SCRIPT=$(abspath flow/common/picture.tcl) $(OPENROAD) flow/common/run_stage.tcl < /dev/null \
+		> $(TOP_DIR)/picture.log 2>&1 || { tail $(TOP_DIR)/picture.log; exit 1; }
+	@echo "pictures: $(BUILD)/wmb_port.png $(BUILD)/wmb_top.png"
