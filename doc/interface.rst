@@ -381,7 +381,7 @@ A write (``ItoMWr`` or ``DirtyEvict``) is issued with its data in the same cycle
 Credits
 ~~~~~~~
 
-Every channel is credited. After a core reset the block holds no D2H credit, and the controller returns its credits afresh. The block returns its own H2D credits one per cycle from the fourth core cycle after it leaves reset: 4 snoop credits, 4 response credits and 2 data credits. It returns a credit in the cycle after it frees the slot.
+Every channel is credited. After a core reset the block holds no D2H credit, and the controller returns its credits afresh. The block returns its own H2D credits one per cycle, from the fourth ``core_clk`` edge after ``core_rst_n`` is sampled high: 4 snoop credits, 4 response credits and 2 data credits. Later, it returns a credit for each slot that it frees, at most one per cycle on each channel, so a return can lag the slot by a few cycles.
 
 The controller must advertise at least 2 D2H data credits. A write is issued only while the block holds at least 2 data credits, so the last one is always left for snoop data and a snoop can be answered while every write waits for the host.
 
@@ -411,7 +411,7 @@ A line is freed when its write completes, when a snoop takes its data, or on ``G
 
 A line stops taking merges in the cycle in which it is read for its write or for a snoop's data. From that cycle it counts as ``WRITE_PEND`` for every line that arrives, so a line that would have merged into it becomes the newer line instead.
 
-For each address there is at most one line in ``OWN_WAIT``, ``MERGED`` or ``WRITE_PEND`` (the older line) and at most one in ``PARKED`` or ``WAIT_RDOWN`` (the newer line). A newer line makes no request until the older line is freed, and it does not hold back the requests of other addresses. Requests for lines of different addresses go out in grant order, as credits allow.
+For each address there is at most one line in ``OWN_WAIT``, ``MERGED`` or ``WRITE_PEND`` (the older line) and at most one in ``PARKED`` or ``WAIT_RDOWN`` (the newer line). A newer line makes no request until the older line is freed. A line's first request (``ItoMWr`` or ``RdOwn``) goes out in grant order, so a line that waits for credit or for its older line holds back the first requests granted after it. A ``DirtyEvict`` of a ``MERGED`` line does not wait in that order, and ``DirtyEvict`` requests take turns among themselves.
 
 Every buffer line is held from its grant until its write completes. The sustained write rate is therefore at most 64 lines per host completion time. The full rate of one line per core cycle needs the controller to complete writes within 64 core cycles (75 ns) of their issue, and with a longer completion time the rate falls in proportion.
 
