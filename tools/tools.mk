@@ -1,0 +1,20 @@
+# Tool commands
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+OPENROAD := openroad
+STA := sta
+
+# Versions, kept in every content stamp
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) -version 2>&1 | head -1)
+
+# Synthesis of one level: $(call synthesize,LEVEL,FOLDER)
+# Print the log's tail on failure, and its cell and slack summary on success.
+synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(THREADS) > $(2)/synth.log 2>&1 \
+	&& grep -A6 '^cells ' $(2)/synth.log \
+	|| { tail -20 $(2)/synth.log; exit 1; }
+
+# Equivalence of a netlist with the RTL: $(call prove_equal,LEVEL,NETLIST,FOLDER)
+prove_equal = tools/equiv.sh $(1) $(2) $(3)
