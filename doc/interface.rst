@@ -315,7 +315,7 @@ A line slot that has been invalidated (full, timed out or chosen as victim) is p
 
 A line that can go to the line bus register at once is read out directly. Otherwise its slot waits in the eviction queue, which has an entry for every slot. A queued line's address and mask are read again from the tag and valid tables through a lookup slot that the FIFO leaves empty, or that a stalled beat gives up, so a waiting line never takes a beat's slot and a stalled beat can never block the line that it waits for.
 
-A beat that finds no usable way (both ways pending, or one pending and the other holding another address) stalls in lookup until one is free, and the FIFO holds the beats behind it. ``CONFLICTS`` counts the cycles in which a beat is stalled for a conflict or a pending slot.
+A victim is chosen only when both ways hold valid lines. A beat held in lookup reads the tag table again, so it never hits on tags read before an insert that has since left the bypass. A timeout whose way has taken a new line since the timeout was chosen is dropped. A beat that finds no usable way (both ways pending, or one pending and the other holding another address) stalls in lookup until one is free, and the FIFO holds the beats behind it. ``CONFLICTS`` counts the cycles in which a beat is stalled for a conflict or a pending slot.
 
 Host messages
 -------------
@@ -429,7 +429,7 @@ Ordering on one address or resource
    * - as above without credit
      - ``PARKED``, issued in grant order when credit returns
    * - granted partial line, no match
-     - ``WAIT_RDOWN``, then ``RdOwn`` in grant order when a request credit is free
+     - ``WAIT_RDOWN``, then ``RdOwn`` in grant order when a request credit and a tracker entry are free
    * - granted line matches a line in ``PARKED``, ``WAIT_RDOWN``, ``OWN_WAIT`` or ``MERGED``
      - written into that line under its own mask, mask added, so the newer bytes are on top. A ``WAIT_RDOWN`` line whose mask becomes full turns ``PARKED``
    * - granted line matches only a line in ``WRITE_PEND``
@@ -458,6 +458,8 @@ Ordering on one address or resource
 A snoop never waits for a D2H request or its credit. It may wait for a response credit, for a data credit (at most one, reserved as above), and for the data of a line that has its ``GO``. The controller must not let a voided write's data reach memory, and ignores the void for a write already pulled. It frees the credit of snoop data without waiting for any write pull.
 
 Snoops are answered in the order they arrive, and a second snoop of one address sees the state that the first left. The controller delivers every H2D response and H2D data before any snoop that the host sent after it. Within one cycle the block applies, in this order: H2D responses, H2D data, the snoop, then the granted line. A granted line never merges into a line that a snoop frees in the same cycle. It starts a new line.
+
+A ``MERGED`` line that a waiting snoop has matched issues no write, and the snoop takes its data. Once a snoop has voided a ``WRITE_PEND`` line, a later snoop of that address finds no owned line. The void takes effect in the controller in the cycle of the snoop response. ``RspIFwdM`` is also the answer for an ``ItoMWr`` in ``WRITE_PEND``, although the block did not own that line before the write. The host takes no snoop answer as a reason to send a ``RdOwn``'s data early, and it never lets a snoop overtake a ``GO`` that it sent earlier.
 
 H2D data that arrives before ``GO`` is kept and merged, and a snoop in between is answered ``RspIHitI``. The host never sends data with or before ``GO_Err``. A host message for a CQID that does not expect it (a ``GO`` or data for a free line, a second ``GO``, data for a line that has not issued ``RdOwn``) is ignored and counted in ``HOST_ERRORS``.
 
