@@ -73,6 +73,11 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # Bound each asynchronous reset to one period of its own clock, less the wire from the top's pin
 # (150 ps over the spine, 50 ps at the channel edge), and leave hold out, because each goes
 # straight into a two-flop synchronizer.
+# Clock each reset input at its own clock too, so that the synchronizer's first stage is a
+# constrained endpoint. The maximum delay below takes the place of this setup check.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ch_clk 0 [get_ports ch_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 1026 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 2450 -from [get_ports ch_rst_n]
