@@ -82,6 +82,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # Resets
 # Bound each asynchronous reset to one period of its own clock and leave hold out, because each
 # goes straight into the two-flop synchronizers of the top and of every port.
+# Clock the top's own reset inputs too, so that its synchronizers' first stages are constrained
+# endpoints. The maximum delays take the place of these setup checks.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 1176 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
@@ -89,9 +93,17 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # Bound each channel reset to one channel period on its way to its port's synchronizer.
 foreach channel {0 1 2 3 4 5 6 7} {
+    set_input_delay -clock ch${channel}_clk -max 1250 [get_ports ch${channel}_rst_n]
+    set_input_delay -clock ch${channel}_clk -min 0 [get_ports ch${channel}_rst_n]
     set_max_delay -ignore_clock_latency 2500 -from [get_ports ch${channel}_rst_n]
     set_false_path -hold -from [get_ports ch${channel}_rst_n]
 }
+
+# End the reset paths at the ports' pins, where each port's own constraints take over. The
+# port's views carry no check on these pins, so without this they would be unconstrained. The
+# 150 ps is the spine's wire, as the port's reset budgets assume.
+set_max_delay -ignore_clock_latency 150 -to [get_pins {u_port*/core_rst_n u_port*/ring_rst_n u_port*/ch_rst_n}]
+set_false_path -hold -to [get_pins {u_port*/core_rst_n u_port*/ring_rst_n u_port*/ch_rst_n}]
 
 # Crossings
 # Bound the top ring node's access handshake and its held address and data to one core period.
