@@ -24,10 +24,28 @@ mkdir -p "$work/in"
 work=$(cd "$work" && pwd -P)
 cp "$netlist" "$work/in/net.v"
 
+# Take the scan outputs off a netlist with stitched chains
+# The RTL ties them low, so they are compared in neither design; shift is the scan simulation's.
+remove=""
+if grep -q "SDFH" "$work/in/net.v"; then
+    remove="--remove-port scan_out"
+    python3 - "$work/in/net.v" <<'PYTHON'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+head, rest = text.split(";", 1)
+head = re.sub(r",\s*scan_out\b", "", head)
+rest = re.sub(r"\boutput\s+(\[[^]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", rest, count=1)
+open(path, "w").write(head + ";" + rest)
+PYTHON
+fi
+
 # Write the reference
 echo "equivalence: $level reference"
-gatesyn ref --top "$level" $boxes \
+gatesyn ref --top "$level" $boxes $remove \
     --lib "$cell_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
+    --lib "$(ls $cell_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib.gz)" \
+    --lib "$(ls $cell_dir/asap7sc7p5t_AO_LVT_SS_nldm_*.lib.gz)" \
     --lib "$cell_dir/fakeregfile_64x64.lib" --lib "$cell_dir/fakeregfile_32x46.lib" \
     -o "$work/in/ref.v" --findings "$work/in/ref.found" $rtl > "$work/ref.log" 2>&1
 
@@ -37,13 +55,13 @@ cat "$work/in/ref.v.boxes" >> "$work/in/net.v"
 
 # Write the job
 libraries=""
-for flavour in LVT SLVT; do
+for flavour in LVT SLVT RVT; do
     for group in SIMPLE INVBUF AO OA; do
         libraries="$libraries'$(ls $cell_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib.gz)', "
     done
     libraries="$libraries'$cell_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib', "
 done
-libraries="$libraries'$cell_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib', '$cell_dir/fakeregfile_64x64.lib', '$cell_dir/fakeregfile_32x46.lib'"
+libraries="$libraries'$cell_dir/fakeregfile_64x64.lib', '$cell_dir/fakeregfile_32x46.lib'"
 
 # Hold scan_en low and leave glitches unchecked, because the level has several clocks and the
 # checker's pulse rule does not apply across them.
@@ -56,7 +74,7 @@ mode: replace
 golden_x: free
 coarse_cells: true
 clock: [$clocks]
-constants: {scan_en: 0}
+constants: {scan_en: 0, scan_mode: 0}
 control_rule: off
 budget_wall_s: 1800
 EOF
