@@ -82,3 +82,9 @@ check-top:
 	signoff run signoff/wmb_top.toml --only lock,design,bench
 
 FORCE:
+
+# Equivalence of the placed netlist
+# The netlist after global placement carries the scan flip-flops and chains, so scan_en and
+# scan_mode are held low and the scan outputs are left out.
+equiv-placed-port: $(PORT_DIR)/3_global_place.odb
+	@$(call prove_equal,wmb_port,$(PORT_DIR)/3_global_place.v,$(PORT_DIR)/equiv_placed)

@@ -39,4 +39,5 @@ report_tns -digits 1
 # Save the stage
 write_db $::env(OUT_DIR)/3_global_place.odb
 write_def $::env(OUT_DIR)/3_global_place.def
+write_verilog $::env(OUT_DIR)/3_global_place.v
 exit
