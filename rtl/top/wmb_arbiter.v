@@ -18,6 +18,9 @@ module wmb_arbiter (
     output wire          grant_full,
     output wire          grant_partial,
 
+    output reg           compare_valid,
+    output reg  [45:0]   compare_addr,
+
     output reg           line_valid,
     output reg           line_kind,
     output reg  [45:0]   line_addr,
@@ -133,16 +136,33 @@ module wmb_arbiter (
     endgenerate
 
     // Register the line at the east end
+    reg         compare_kind;
+    reg [63:0]  compare_mask;
+    reg [511:0] compare_data;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            compare_valid <= 1'b0;
+        end else begin
+            compare_valid <= |(granted & port_valid);
+        end
+        compare_kind <= spine_line[3][622];
+        compare_addr <= spine_line[3][621:576];
+        compare_mask <= spine_line[3][575:512];
+        compare_data <= spine_line[3][511:0];
+    end
+
+    // Hold the line while the tracker compares its address
     always @(posedge clk) begin
         if (rst) begin
             line_valid <= 1'b0;
         end else begin
-            line_valid <= |(granted & port_valid);
+            line_valid <= compare_valid;
         end
-        line_kind <= spine_line[3][622];
-        line_addr <= spine_line[3][621:576];
-        line_mask <= spine_line[3][575:512];
-        line_data <= spine_line[3][511:0];
+        line_kind <= compare_kind;
+        line_addr <= compare_addr;
+        line_mask <= compare_mask;
+        line_data <= compare_data;
     end
 
 endmodule

@@ -83,26 +83,26 @@ module wmb_host_if (
     localparam [1:0] RSP_I_FWD_M = 2'd2;
 
     // Queue snoops
+    // The pointers carry one bit above the slot index, so that the response queue can tell
+    // which snoops arrived before each response.
     wire [231:0] snoop_store;
-    reg  [1:0]  snoop_write;
-    reg  [1:0]  snoop_read;
-    reg  [2:0]  snoop_count;
+    reg  [2:0]   snoop_write;
+    reg  [2:0]   snoop_read;
 
-    wire snoop_accept = h2d_req_valid & (snoop_count != 3'd4);
+    wire [2:0] snoop_count = snoop_write - snoop_read;
+    wire       snoop_accept = h2d_req_valid & (snoop_count != 3'd4);
 
     always @(posedge clk) begin
         if (rst) begin
-            snoop_write <= 2'd0;
-            snoop_read <= 2'd0;
-            snoop_count <= 3'd0;
+            snoop_write <= 3'd0;
+            snoop_read <= 3'd0;
         end else begin
             if (snoop_accept) begin
-                snoop_write <= snoop_write + 2'd1;
+                snoop_write <= snoop_write + 3'd1;
             end
             if (snoop_pop) begin
-                snoop_read <= snoop_read + 2'd1;
+                snoop_read <= snoop_read + 3'd1;
             end
-            snoop_count <= snoop_count + {2'd0, snoop_accept} - {2'd0, snoop_pop};
         end
     end
 
@@ -115,7 +115,7 @@ module wmb_host_if (
 
             wmb_clock_gate u_slot_gate (
                 .clk         (clk),
-                .enable      (snoop_accept & (snoop_write == s)),
+                .enable      (snoop_accept & (snoop_write[1:0] == s)),
                 .test_enable (scan_en),
                 .gated_clk   (slot_clock)
             );
@@ -128,21 +128,54 @@ module wmb_host_if (
         end
     endgenerate
 
-    wire [57:0] snoop_head = snoop_store[58*snoop_read +: 58];
+    wire [57:0] snoop_head = snoop_store[58*snoop_read[1:0] +: 58];
 
     assign snoop_valid = snoop_count != 3'd0;
     assign snoop_addr = snoop_head[57:12];
     assign snoop_uqid = snoop_head[11:0];
 
-    // Register host responses
+    // Queue host responses behind earlier snoops
+    // Tag each response with the snoop count at its arrival, which leaves out a snoop of the
+    // same cycle, and hold it until every snoop before it is answered. A response then reaches
+    // the tracker ahead of a snoop of its own cycle and never overtakes an earlier snoop.
+    wire [47:0] response_store;
+    reg  [2:0]  response_write;
+    reg  [2:0]  response_read;
+
     always @(posedge clk) begin
         if (rst) begin
-            rsp_valid <= 1'b0;
+            response_write <= 3'd0;
+            response_read <= 3'd0;
         end else begin
-            rsp_valid <= h2d_rsp_valid;
+            if (h2d_rsp_valid) begin
+                response_write <= response_write + 3'd1;
+            end
+            if (rsp_valid) begin
+                response_read <= response_read + 3'd1;
+            end
         end
-        rsp_opcode <= h2d_rsp_opcode;
-        rsp_cqid <= h2d_rsp_cqid;
+    end
+
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : response_slot
+            reg [11:0] slot_response;
+
+            always @(posedge clk) begin
+                if (h2d_rsp_valid & (response_write[1:0] == s)) begin
+                    slot_response <= {snoop_write, h2d_rsp_opcode, h2d_rsp_cqid};
+                end
+            end
+
+            assign response_store[12*s +: 12] = slot_response;
+        end
+    endgenerate
+
+    wire [11:0] response_head = response_store[12*response_read[1:0] +: 12];
+
+    always @(*) begin
+        rsp_valid = (response_write != response_read) & (response_head[11:9] == snoop_read);
+        rsp_opcode = response_head[8:6];
+        rsp_cqid = response_head[5:0];
     end
 
     // Register returned D2H credits
@@ -163,15 +196,26 @@ module wmb_host_if (
     end
 
     // Count D2H credits held
+    // Form every possible next count from the registered return, so that the late use signals
+    // only select one.
+    wire [7:0] req_credits_kept = req_credits + {7'd0, req_credit_in};
+    wire [7:0] req_credits_less = req_credits_kept - 8'd1;
+    wire [7:0] data_credits_kept = data_credits + {7'd0, data_credit_in};
+    wire [7:0] data_credits_less = data_credits_kept - 8'd1;
+    wire [7:0] data_credits_least = data_credits_kept - 8'd2;
+    wire [7:0] rsp_credits_kept = rsp_credits + {7'd0, rsp_credit_in};
+    wire [7:0] rsp_credits_less = rsp_credits_kept - 8'd1;
+
     always @(posedge clk) begin
         if (rst) begin
             req_credits <= 8'd0;
             data_credits <= 8'd0;
             rsp_credits <= 8'd0;
         end else begin
-            req_credits <= req_credits + {7'd0, req_credit_in} - {7'd0, req_credit_used};
-            data_credits <= data_credits + {7'd0, data_credit_in} - {6'd0, data_credit_used};
-            rsp_credits <= rsp_credits + {7'd0, rsp_credit_in} - {7'd0, rsp_credit_used};
+            req_credits <= req_credit_used ? req_credits_less : req_credits_kept;
+            data_credits <= data_credit_used[1] ? data_credits_least :
+                            (data_credit_used[0] ? data_credits_less : data_credits_kept);
+            rsp_credits <= rsp_credit_used ? rsp_credits_less : rsp_credits_kept;
         end
     end
 

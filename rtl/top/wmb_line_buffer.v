@@ -13,6 +13,8 @@ module wmb_line_buffer (
     input  wire         h2d_data_valid,
     input  wire [5:0]   h2d_data_cqid,
     input  wire [511:0] h2d_data_data,
+    input  wire [31:0]  h2d_arrival_entry,
+    output wire [31:0]  h2d_entry,
     output wire         h2d_pending,
     output wire [5:0]   h2d_cqid,
     input  wire         h2d_take,
@@ -29,6 +31,8 @@ module wmb_line_buffer (
     reg  [511:0] slot_data_1;
     reg  [5:0]   slot_cqid_0;
     reg  [5:0]   slot_cqid_1;
+    reg  [31:0]  slot_entry_0;
+    reg  [31:0]  slot_entry_1;
     reg          slot_write;
     reg          slot_read;
     reg  [1:0]   slot_count;
@@ -72,15 +76,18 @@ module wmb_line_buffer (
     always @(posedge slot_clock_0) begin
         slot_data_0 <= h2d_data_data;
         slot_cqid_0 <= h2d_data_cqid;
+        slot_entry_0 <= h2d_arrival_entry;
     end
 
     always @(posedge slot_clock_1) begin
         slot_data_1 <= h2d_data_data;
         slot_cqid_1 <= h2d_data_cqid;
+        slot_entry_1 <= h2d_arrival_entry;
     end
 
     assign h2d_pending = slot_count != 2'd0;
     assign h2d_cqid = slot_read ? slot_cqid_1 : slot_cqid_0;
+    assign h2d_entry = slot_read ? slot_entry_1 : slot_entry_0;
 
     // Select the writer
     wire [511:0] h2d_head = slot_read ? slot_data_1 : slot_data_0;

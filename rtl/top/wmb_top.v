@@ -555,6 +555,8 @@ module wmb_top (
     );
 
     // Arbiter and spine
+    wire         compare_valid;
+    wire [45:0]  compare_addr;
     wire         line_valid;
     wire         line_kind;
     wire [45:0]  line_addr;
@@ -582,6 +584,8 @@ module wmb_top (
         .entries_available (entries_available),
         .grant_full        (grant_full),
         .grant_partial     (grant_partial),
+        .compare_valid     (compare_valid),
+        .compare_addr      (compare_addr),
         .line_valid        (line_valid),
         .line_kind         (line_kind),
         .line_addr         (line_addr),
@@ -592,6 +596,8 @@ module wmb_top (
     // Tracker
     wire [5:0]   write_line;
     wire [5:0]   h2d_cqid;
+    wire [31:0]  h2d_entry;
+    wire [31:0]  h2d_arrival_entry;
     wire         h2d_take;
     wire         h2d_drop;
     wire [63:0]  h2d_mask;
@@ -625,6 +631,8 @@ module wmb_top (
         .clk               (core_clock),
         .rst               (core_reset),
         .scan_en           (scan_en),
+        .compare_valid     (compare_valid),
+        .compare_addr      (compare_addr),
         .line_valid        (line_valid),
         .line_kind         (line_kind),
         .line_addr         (line_addr),
@@ -637,6 +645,9 @@ module wmb_top (
         .write_line        (write_line),
         .h2d_pending       (h2d_pending),
         .h2d_cqid          (h2d_cqid),
+        .h2d_entry         (h2d_entry),
+        .h2d_data_cqid     (h2d_data_cqid),
+        .h2d_arrival_entry (h2d_arrival_entry),
         .h2d_take          (h2d_take),
         .h2d_drop          (h2d_drop),
         .h2d_mask          (h2d_mask),
@@ -690,6 +701,8 @@ module wmb_top (
         .h2d_data_valid (h2d_data_valid),
         .h2d_data_cqid  (h2d_data_cqid),
         .h2d_data_data  (h2d_data_data),
+        .h2d_arrival_entry (h2d_arrival_entry),
+        .h2d_entry      (h2d_entry),
         .h2d_pending    (h2d_pending),
         .h2d_cqid       (h2d_cqid),
         .h2d_take       (h2d_take),

@@ -68,6 +68,25 @@ module wmb_top_regs (
         end
     end
 
+    // Register the counted events
+    // The counters then start from flops, one cycle behind the event, which a ring access
+    // cannot resolve.
+    reg write_event;
+    reg rdown_event;
+    reg snoop_event;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            write_event <= 1'b0;
+            rdown_event <= 1'b0;
+            snoop_event <= 1'b0;
+        end else begin
+            write_event <= write_issued;
+            rdown_event <= rdown_issued;
+            snoop_event <= snoop_answered;
+        end
+    end
+
     // Count requests and snoops
     always @(posedge clk) begin
         if (rst) begin
@@ -75,9 +94,9 @@ module wmb_top_regs (
             rdowns <= 32'd0;
             snoops <= 32'd0;
         end else begin
-            writes <= writes + {31'd0, write_issued};
-            rdowns <= rdowns + {31'd0, rdown_issued};
-            snoops <= snoops + {31'd0, snoop_answered};
+            writes <= writes + {31'd0, write_event};
+            rdowns <= rdowns + {31'd0, rdown_event};
+            snoops <= snoops + {31'd0, snoop_event};
         end
     end
 

@@ -5,6 +5,9 @@ module wmb_tracker (
     input  wire         rst,
     input  wire         scan_en,
 
+    input  wire         compare_valid,
+    input  wire [45:0]  compare_addr,
+
     input  wire         line_valid,
     input  wire         line_kind,
     input  wire [45:0]  line_addr,
@@ -19,6 +22,9 @@ module wmb_tracker (
     output wire [5:0]   write_line,
     input  wire         h2d_pending,
     input  wire [5:0]   h2d_cqid,
+    input  wire [31:0]  h2d_entry,
+    input  wire [5:0]   h2d_data_cqid,
+    output wire [31:0]  h2d_arrival_entry,
     output wire         h2d_take,
     output wire         h2d_drop,
     output wire [63:0]  h2d_mask,
@@ -95,6 +101,33 @@ module wmb_tracker (
         end
     endfunction
 
+    // Mark every bit above the lowest set bit
+    // Build the prefix in doubling steps rather than a carry chain.
+    function [63:0] fill_above64;
+        input [62:0] bits;
+        begin
+            fill_above64 = {bits[62:0], 1'b0};
+            fill_above64 = fill_above64 | {fill_above64[62:0], 1'b0};
+            fill_above64 = fill_above64 | {fill_above64[61:0], 2'b0};
+            fill_above64 = fill_above64 | {fill_above64[59:0], 4'b0};
+            fill_above64 = fill_above64 | {fill_above64[55:0], 8'b0};
+            fill_above64 = fill_above64 | {fill_above64[47:0], 16'b0};
+            fill_above64 = fill_above64 | {fill_above64[31:0], 32'b0};
+        end
+    endfunction
+
+    function [31:0] fill_above32;
+        input [30:0] bits;
+        begin
+            fill_above32 = {bits[30:0], 1'b0};
+            fill_above32 = fill_above32 | {fill_above32[30:0], 1'b0};
+            fill_above32 = fill_above32 | {fill_above32[29:0], 2'b0};
+            fill_above32 = fill_above32 | {fill_above32[27:0], 4'b0};
+            fill_above32 = fill_above32 | {fill_above32[23:0], 8'b0};
+            fill_above32 = fill_above32 | {fill_above32[15:0], 16'b0};
+        end
+    endfunction
+
     // Line state and tags
     reg  [191:0]  state_flat;
     wire [2943:0] tag_flat;
@@ -103,8 +136,8 @@ module wmb_tracker (
     reg  [63:0]   line_blocked;
     wire [383:0]  older_flat;
 
-    // Share the tag compare with snoops when no line is granted
-    wire [45:0] compare_addr = line_valid ? line_addr : snoop_addr;
+    // Share the tag compare with snoops when no line is in the compare stage
+    wire [45:0] compare_key = compare_valid ? compare_addr : snoop_addr;
 
     wire [63:0] is_free;
     wire [63:0] is_parked;
@@ -122,7 +155,7 @@ module wmb_tracker (
             assign is_own_wait[l] = state_flat[3*l +: 3] == OWN_WAIT;
             assign is_merged[l] = state_flat[3*l +: 3] == MERGED;
             assign is_write_pend[l] = state_flat[3*l +: 3] == WRITE_PEND;
-            assign tag_hit[l] = tag_flat[46*l +: 46] == compare_addr;
+            assign tag_hit[l] = tag_flat[46*l +: 46] == compare_key;
         end
     endgenerate
 
@@ -166,6 +199,9 @@ module wmb_tracker (
     reg  [63:0] snoop_match;
     reg         snoop_fresh;
 
+    // Tag matches of the line in the decision stage
+    reg  [63:0] line_match;
+
     // Decode host messages
     wire [63:0] rsp_onehot = rsp_valid ? (64'd1 << rsp_cqid) : 64'd0;
     wire        rsp_go = rsp_opcode == RSP_GO;
@@ -180,14 +216,25 @@ module wmb_tracker (
     wire        h2d_own_wait = |(h2d_onehot & is_own_wait);
 
     // Snoop decision inputs
-    wire        snoop_ready = snoop_valid & snoop_fresh;
+    // A response queued ahead of the snoop is applied first, so the snoop waits while one is
+    // presented.
+    wire        snoop_ready = snoop_valid & snoop_fresh & ~rsp_valid;
     wire [63:0] snoop_forward_lines = snoop_match & (is_merged | is_write_pend);
     wire        snoop_hit_merged = |(snoop_match & is_merged);
     wire        snoop_hit_pend = |(snoop_match & is_write_pend);
     wire        snoop_hit_go = |(snoop_match & is_own_wait & line_go);
     wire        snoop_forward = snoop_hit_merged | snoop_hit_pend;
     wire        snoop_wants_read = snoop_ready & snoop_forward;
-    wire        line_snoop_hit = line_addr == snoop_addr;
+    wire        compare_line_hit = compare_key == line_addr;
+
+    // Compare the snoop with the line one stage early
+    // The registered result is stale only in the cycle after a snoop leaves, when the next snoop
+    // is not yet compared and its match is rebuilt from the tags.
+    reg         line_snoop_hit;
+
+    always @(posedge clk) begin
+        line_snoop_hit <= compare_addr == snoop_addr;
+    end
 
     // Check credits
     wire        write_credit = (req_credits != 8'd0) & (data_credits >= 8'd2);
@@ -220,8 +267,8 @@ module wmb_tracker (
     wire [63:0] live_lines = ~is_free & ~rsp_free_lines;
     wire [63:0] pend_lines = (is_write_pend | issue_write_lines) & live_lines;
     wire [63:0] open_lines = (is_parked | is_wait_rdown | is_own_wait | is_merged) & ~issue_write_lines & live_lines;
-    wire [63:0] merge_hit = tag_hit & open_lines;
-    wire [63:0] older_hit = tag_hit & pend_lines;
+    wire [63:0] merge_hit = line_match & open_lines;
+    wire [63:0] older_hit = line_match & pend_lines;
     wire        any_merge = |merge_hit;
     wire        any_older = |older_hit;
     wire [5:0]  merge_line = encode64(merge_hit);
@@ -241,8 +288,8 @@ module wmb_tracker (
     assign direct_cqid = free_line;
 
     // Decide the snoop
-    // Wait while a line of the snoop's address is in the tracker stage, because it may write into
-    // the line that the snoop frees.
+    // Wait while a line of the snoop's address is in the decision stage, so that no line merges
+    // into a line that the snoop reads in the same cycle.
     wire        snoop_conflict = line_valid & line_snoop_hit;
     wire        snoop_commit = snoop_ready & ~snoop_hit_go & ~snoop_conflict & (rsp_credits != 8'd0) &
                                (~snoop_forward | (data_credits != 8'd0));
@@ -256,6 +303,9 @@ module wmb_tracker (
     assign read_line = (snoop_commit & snoop_forward) ? snoop_line : issue_line;
 
     // Find the entry of the H2D line
+    // Look the entry up when the data arrives and keep it with the data. The entry of a line
+    // in OWN_WAIT is written before its RdOwn leaves, and changes only when the line leaves
+    // OWN_WAIT, after which the data is dropped.
     wire [31:0] h2d_entry_hit;
     wire [31:0] update_entry_hit;
     wire [31:0] rsp_entry_hit;
@@ -263,7 +313,8 @@ module wmb_tracker (
 
     generate
         for (e = 0; e < 32; e = e + 1) begin : entry_decode
-            assign h2d_entry_hit[e] = entry_valid[e] & (entry_line_flat[6*e +: 6] == h2d_cqid);
+            assign h2d_arrival_entry[e] = entry_valid[e] & (entry_line_flat[6*e +: 6] == h2d_data_cqid);
+            assign h2d_entry_hit[e] = entry_valid[e] & h2d_entry[e];
             assign update_entry_hit[e] = entry_valid[e] & (entry_line_flat[6*e +: 6] == update_line);
             assign rsp_entry_hit[e] = entry_valid[e] & (entry_line_flat[6*e +: 6] == rsp_cqid);
             assign entry_full[e] = &entry_mask_flat[64*e +: 64];
@@ -281,14 +332,11 @@ module wmb_tracker (
     end
 
     // Merge H2D data under the inverted mask
-    // Add the mask still on its way to the entry, so that H2D data never covers bytes written
-    // one cycle earlier.
-    wire        h2d_update_hit = update_valid & (update_line == h2d_cqid);
-    wire [63:0] h2d_port_bytes = h2d_entry_mask | (h2d_update_hit ? update_mask : 64'd0);
-
-    assign h2d_take = h2d_pending & ~line_valid & h2d_own_wait;
+    // Wait until no mask update is in flight, so that the entry already holds every byte that
+    // the ports have written and H2D data never covers one of them.
+    assign h2d_take = h2d_pending & ~line_valid & ~update_valid & h2d_own_wait;
     assign h2d_drop = h2d_pending & ~h2d_own_wait;
-    assign h2d_mask = ~h2d_port_bytes;
+    assign h2d_mask = ~h2d_entry_mask;
 
     wire [63:0] h2d_take_lines = h2d_take ? h2d_onehot : 64'd0;
 
@@ -372,7 +420,7 @@ module wmb_tracker (
 
     // Pick the next free line
     wire [63:0] free_search = is_free & ~(free_line_valid ? free_line_onehot : 64'd0);
-    wire [63:0] free_candidate = free_search & (~free_search + 64'd1);
+    wire [63:0] free_candidate = free_search & ~fill_above64(free_search[62:0]);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -438,7 +486,7 @@ module wmb_tracker (
     // Pick the next free entry
     wire        entry_taken = update_valid & update_new;
     wire [31:0] entry_search = ~entry_valid & ~(free_entry_valid ? free_entry_onehot : 32'd0);
-    wire [31:0] entry_candidate = entry_search & (~entry_search + 32'd1);
+    wire [31:0] entry_candidate = entry_search & ~fill_above32(entry_search[30:0]);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -531,19 +579,9 @@ module wmb_tracker (
     endgenerate
 
     // Rotate over merged lines
-    reg [63:0] merged_above;
-
-    always @(*) begin : merged_prefix
-        integer i;
-        merged_above[0] = 1'b0;
-        for (i = 1; i < 64; i = i + 1) begin
-            merged_above[i] = merged_above[i-1] | merged_onehot[i-1];
-        end
-    end
-
-    wire [63:0] merged_above_lines = is_merged & merged_above;
-    wire [63:0] merged_later = merged_above_lines & (~merged_above_lines + 64'd1);
-    wire [63:0] merged_first = is_merged & (~is_merged + 64'd1);
+    wire [63:0] merged_above_lines = is_merged & fill_above64(merged_onehot[62:0]);
+    wire [63:0] merged_later = merged_above_lines & ~fill_above64(merged_above_lines[62:0]);
+    wire [63:0] merged_first = is_merged & ~fill_above64(is_merged[62:0]);
     wire [63:0] merged_next = (|merged_later) ? merged_later : merged_first;
 
     always @(posedge clk) begin
@@ -583,10 +621,18 @@ module wmb_tracker (
 
     assign buffered_addr = buffered_tag;
 
-    // Compare the snoop in a cycle without a granted line
+    // Register the compare result
+    // Patch the line allocated in this cycle, whose tag is written only at this edge.
+    wire [63:0] compare_hit = (tag_hit & ~allocate_lines) | (compare_line_hit ? allocate_lines : 64'd0);
+
+    always @(posedge clk) begin
+        line_match <= compare_hit;
+    end
+
+    // Compare the snoop in a cycle without a line in the compare stage
     // Lines allocated after the compare patch their own bit, so the match stays exact while the
     // snoop waits.
-    wire snoop_compare = snoop_valid & ~snoop_fresh & ~line_valid;
+    wire snoop_compare = snoop_valid & ~snoop_fresh & ~compare_valid;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -600,7 +646,7 @@ module wmb_tracker (
 
     always @(posedge clk) begin
         if (snoop_compare) begin
-            snoop_match <= tag_hit;
+            snoop_match <= compare_hit;
         end else begin
             snoop_match <= (snoop_match & ~allocate_lines) | (line_snoop_hit ? allocate_lines : 64'd0);
         end
