@@ -1,7 +1,7 @@
 // Ingress FIFO
 
 module wmb_ingress_fifo #(
-    parameter FIFO_DEPTH = 24
+    parameter FIFO_DEPTH = 16
 ) (
     input  wire         ch_clk,
     input  wire         ch_reset,

@@ -1,7 +1,7 @@
 // Port partition
 
 module wmb_port #(
-    parameter FIFO_DEPTH = 24
+    parameter FIFO_DEPTH = 16
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,
