@@ -132,24 +132,28 @@ package wmb_model;
     bit [511:0] data[bit [45:0]];
     bit [63:0] written[bit [45:0]];
 
-    function void apply(bit [45:0] addr, bit [511:0] bytes, bit [63:0] mask);
+    function void apply(bit [45:0] addr, bit [511:0] bytes, bit [63:0] valid);
       bit [511:0] old;
       bit [63:0] old_mask;
-      old = data.exists(addr) ? data[addr] : '0;
-      old_mask = written.exists(addr) ? written[addr] : '0;
+      old = line(addr);
+      old_mask = mask(addr);
       for (int b = 0; b < 64; b++)
-        if (mask[b])
+        if (valid[b])
           old[8 * b +: 8] = bytes[8 * b +: 8];
       data[addr] = old;
-      written[addr] = old_mask | mask;
+      written[addr] = old_mask | valid;
     endfunction
 
     function bit [511:0] line(bit [45:0] addr);
-      return data.exists(addr) ? data[addr] : '0;
+      if (data.exists(addr))
+        return data[addr];
+      return '0;
     endfunction
 
     function bit [63:0] mask(bit [45:0] addr);
-      return written.exists(addr) ? written[addr] : '0;
+      if (written.exists(addr))
+        return written[addr];
+      return '0;
     endfunction
 
     // Compare the written bytes of two images
@@ -206,7 +210,7 @@ package wmb_model;
       return value;
     endfunction
 
-    // Build a beat whose enabled bytes land on line bytes first .. first+count-1
+    // Build a beat whose enabled bytes land on count line bytes from first
     function wmb_beat fragment(bit [45:0] addr, int first, int count, int shift);
       wmb_beat beat;
       beat = new(addr, 6'(first - shift), 64'd0, 8'd0);
@@ -227,8 +231,8 @@ package wmb_model;
   //
   // Every line that leaves a port must be the merge of a prefix of the beats
   // taken for its address that no earlier line held. Beats that a reset may
-  // have discarded from the ingress FIFO carry a group number; within a group
-  // the applied beats are a prefix in the order taken.
+  // have discarded from the ingress FIFO carry a group number, and the beats
+  // of a group that were applied are always the first ones taken.
   class wmb_line_checker;
     string name;
     wmb_address_queue pending[bit [45:0]];
@@ -240,7 +244,6 @@ package wmb_model;
     int unsigned partial_lines;
     int unsigned last_line_beat;
     longint last_line_beat_cycle;
-    longint last_line_take;
 
     function new(string name);
       this.name = name;
@@ -285,19 +288,6 @@ package wmb_model;
       return count;
     endfunction
 
-    function longint last_take(bit [45:0] addr);
-      longint latest;
-      latest = -1;
-      if (pending.exists(addr)) begin
-        wmb_address_queue entry;
-        entry = pending[addr];
-        foreach (entry.beats[i])
-          if (entry.beats[i].take_cycle > latest)
-            latest = entry.beats[i].take_cycle;
-      end
-      return latest;
-    endfunction
-
     function string describe_pending(bit [45:0] addr);
       string text;
       text = "";
@@ -329,9 +319,23 @@ package wmb_model;
       end
     endfunction
 
+    // Accept one beat behind the beat that filled a line
+    //
+    // A beat that has already passed lookup when its line becomes full joins
+    // that line. It is the next beat in channel order, and the one after it
+    // starts a new line.
+    function bit joins_full_line(ref wmb_beat candidates[$], input int length);
+      bit [63:0] union_mask;
+      if (length < 2 || candidates[length - 1].id != candidates[length - 2].id + 1)
+        return 0;
+      union_mask = 0;
+      for (int i = 0; i < length - 2; i++)
+        union_mask = union_mask | candidates[i].mask();
+      return union_mask != FULL_MASK;
+    endfunction
+
     // Match a line against the pending beats of its address
-    function bit take_line(bit [45:0] addr, bit kind, bit [63:0] mask, bit [511:0] data, longint cycle,
-                           output string why);
+    function bit take_line(bit [45:0] addr, bit kind, bit [63:0] mask, bit [511:0] data, output string why);
       wmb_beat candidates[$];
       int group;
       int group_total;
@@ -346,7 +350,7 @@ package wmb_model;
       end
       candidates = pending[addr].beats;
 
-      // find the first reset group in the candidates
+      // Find the first reset group
       group = 0;
       group_total = 0;
       foreach (candidates[i])
@@ -355,7 +359,7 @@ package wmb_model;
           break;
         end
 
-      // try every prefix and every cut of the group
+      // Try every prefix and every cut of the group
       for (int length = 1; length <= candidates.size(); length++) begin
         int group_in_prefix;
         if (candidates[length - 1].group != 0 && candidates[length - 1].group != group)
@@ -403,7 +407,7 @@ package wmb_model;
             continue;
           if (union_mask != mask)
             continue;
-          if (kind && before_last == FULL_MASK)
+          if (kind && before_last == FULL_MASK && !joins_full_line(candidates, length))
             continue;
           begin
             bit data_match;
@@ -415,18 +419,37 @@ package wmb_model;
               continue;
           end
 
-          // accept: apply the beats, settle the group, keep the rest
+          // Apply the beats, settle the group and keep the rest
+          //
+          // A group beat whose bytes are all written again later in the line
+          // leaves no trace, so it settles nothing about the group.
           seen = 0;
           for (int i = 0; i < length; i++) begin
             bit use_it;
             use_it = 1;
             if (group != 0 && candidates[i].group == group) begin
+              bit [63:0] covered;
+              int later;
               use_it = seen < cut;
+              later = seen + 1;
+              covered = 0;
+              for (int k = i + 1; k < length; k++) begin
+                if (candidates[k].group == group && group != 0) begin
+                  if (later < cut)
+                    covered = covered | candidates[k].mask();
+                  later++;
+                end
+                else begin
+                  covered = covered | candidates[k].mask();
+                end
+              end
               seen++;
-              if (use_it && (!applied_max.exists(group) || candidates[i].id > applied_max[group]))
-                applied_max[group] = candidates[i].id;
-              if (!use_it && (!discard_min.exists(group) || candidates[i].id < discard_min[group]))
-                discard_min[group] = candidates[i].id;
+              if ((candidates[i].mask() & ~covered) != 0) begin
+                if (use_it && (!applied_max.exists(group) || candidates[i].id > applied_max[group]))
+                  applied_max[group] = candidates[i].id;
+                if (!use_it && (!discard_min.exists(group) || candidates[i].id < discard_min[group]))
+                  discard_min[group] = candidates[i].id;
+              end
             end
             if (use_it) begin
               beat_image.apply(addr, candidates[i].image(), candidates[i].mask());
@@ -435,7 +458,6 @@ package wmb_model;
             end
           end
           line_image.apply(addr, data, mask);
-          last_line_take = cycle;
           if (kind)
             full_lines++;
           else
@@ -581,7 +603,12 @@ package wmb_model;
     endfunction
 
     function bit [511:0] read(bit [45:0] addr);
-      return lines.exists(addr) ? lines[addr] : initial_line(addr);
+      bit [511:0] result;
+      if (lines.exists(addr))
+        result = lines[addr];
+      else
+        result = initial_line(addr);
+      return result;
     endfunction
 
     function void write(bit [45:0] addr, bit [511:0] value);

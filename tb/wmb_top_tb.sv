@@ -1,0 +1,1400 @@
+// Top testbench
+`timescale 1ns/1ps
+
+module wmb_top_tb;
+  import wmb_model::*;
+  import wmb_bench::*;
+
+  // Clocks and resets
+  logic core_clk;
+  logic ring_clk;
+  logic scan_clk;
+  logic [7:0] ch_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+  logic [7:0] ch_rst_n;
+  real core_period;
+
+  // Channels
+  logic [7:0] ch_valid;
+  logic [7:0] ch_ready;
+  logic [7:0] ch_busy;
+  logic [63:0] ch_data [8];
+  logic [7:0] ch_be [8];
+  logic [45:0] ch_addr [8];
+  logic [5:0] ch_offset [8];
+
+  // Host port
+  logic d2h_req_valid;
+  logic [2:0] d2h_req_opcode;
+  logic [45:0] d2h_req_addr;
+  logic [5:0] d2h_req_cqid;
+  logic d2h_req_credit;
+  logic d2h_data_valid;
+  logic d2h_data_fwd;
+  logic [11:0] d2h_data_tag;
+  logic [511:0] d2h_data_data;
+  logic d2h_data_credit;
+  logic d2h_rsp_valid;
+  logic [1:0] d2h_rsp_opcode;
+  logic [11:0] d2h_rsp_uqid;
+  logic d2h_rsp_void;
+  logic [5:0] d2h_rsp_cqid;
+  logic d2h_rsp_credit;
+  logic h2d_req_valid;
+  logic [1:0] h2d_req_opcode;
+  logic [45:0] h2d_req_addr;
+  logic [11:0] h2d_req_uqid;
+  logic h2d_req_credit;
+  logic h2d_rsp_valid;
+  logic [2:0] h2d_rsp_opcode;
+  logic [5:0] h2d_rsp_cqid;
+  logic h2d_rsp_credit;
+  logic h2d_data_valid;
+  logic [5:0] h2d_data_cqid;
+  logic [511:0] h2d_data_data;
+  logic h2d_data_credit;
+
+  // Register ring
+  logic ring_in_valid;
+  logic [2:0] ring_in_kind;
+  logic [3:0] ring_in_hop;
+  logic [3:0] ring_in_tag;
+  logic [7:0] ring_in_addr;
+  logic [31:0] ring_in_data;
+  logic ring_out_valid;
+  logic [2:0] ring_out_kind;
+  logic [3:0] ring_out_hop;
+  logic [3:0] ring_out_tag;
+  logic [7:0] ring_out_addr;
+  logic [31:0] ring_out_data;
+
+  // Scan, held in functional mode
+  logic scan_mode;
+  logic scan_en;
+  logic [35:0] scan_in;
+  logic [35:0] scan_out;
+
+`define WMB_CHANNEL(n) \
+    .ch``n``_clk(ch_clk[n]), \
+    .ch``n``_rst_n(ch_rst_n[n]), \
+    .ch``n``_valid(ch_valid[n]), \
+    .ch``n``_ready(ch_ready[n]), \
+    .ch``n``_data(ch_data[n]), \
+    .ch``n``_be(ch_be[n]), \
+    .ch``n``_addr(ch_addr[n]), \
+    .ch``n``_offset(ch_offset[n]),
+
+  wmb_top dut (
+    `WMB_CHANNEL(0)
+    `WMB_CHANNEL(1)
+    `WMB_CHANNEL(2)
+    `WMB_CHANNEL(3)
+    `WMB_CHANNEL(4)
+    `WMB_CHANNEL(5)
+    `WMB_CHANNEL(6)
+    `WMB_CHANNEL(7)
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .d2h_req_valid(d2h_req_valid),
+    .d2h_req_opcode(d2h_req_opcode),
+    .d2h_req_addr(d2h_req_addr),
+    .d2h_req_cqid(d2h_req_cqid),
+    .d2h_req_credit(d2h_req_credit),
+    .d2h_data_valid(d2h_data_valid),
+    .d2h_data_fwd(d2h_data_fwd),
+    .d2h_data_tag(d2h_data_tag),
+    .d2h_data_data(d2h_data_data),
+    .d2h_data_credit(d2h_data_credit),
+    .d2h_rsp_valid(d2h_rsp_valid),
+    .d2h_rsp_opcode(d2h_rsp_opcode),
+    .d2h_rsp_uqid(d2h_rsp_uqid),
+    .d2h_rsp_void(d2h_rsp_void),
+    .d2h_rsp_cqid(d2h_rsp_cqid),
+    .d2h_rsp_credit(d2h_rsp_credit),
+    .h2d_req_valid(h2d_req_valid),
+    .h2d_req_opcode(h2d_req_opcode),
+    .h2d_req_addr(h2d_req_addr),
+    .h2d_req_uqid(h2d_req_uqid),
+    .h2d_req_credit(h2d_req_credit),
+    .h2d_rsp_valid(h2d_rsp_valid),
+    .h2d_rsp_opcode(h2d_rsp_opcode),
+    .h2d_rsp_cqid(h2d_rsp_cqid),
+    .h2d_rsp_credit(h2d_rsp_credit),
+    .h2d_data_valid(h2d_data_valid),
+    .h2d_data_cqid(h2d_data_cqid),
+    .h2d_data_data(h2d_data_data),
+    .h2d_data_credit(h2d_data_credit),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_kind(ring_in_kind),
+    .ring_in_hop(ring_in_hop),
+    .ring_in_tag(ring_in_tag),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_kind(ring_out_kind),
+    .ring_out_hop(ring_out_hop),
+    .ring_out_tag(ring_out_tag),
+    .ring_out_addr(ring_out_addr),
+    .ring_out_data(ring_out_data),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+`undef WMB_CHANNEL
+
+  for (genvar channel = 0; channel < 8; channel++) begin : sources
+    wmb_channel_driver #(.CHANNEL(channel)) source (
+      .clk(ch_clk[channel]),
+      .ready(ch_ready[channel]),
+      .valid(ch_valid[channel]),
+      .data(ch_data[channel]),
+      .be(ch_be[channel]),
+      .addr(ch_addr[channel]),
+      .offset(ch_offset[channel]),
+      .busy(ch_busy[channel])
+    );
+  end
+
+  wmb_ring_master ring (
+    .clk(ring_clk),
+    .in_valid(ring_in_valid),
+    .in_kind(ring_in_kind),
+    .in_hop(ring_in_hop),
+    .in_tag(ring_in_tag),
+    .in_addr(ring_in_addr),
+    .in_data(ring_in_data),
+    .out_valid(ring_out_valid),
+    .out_kind(ring_out_kind),
+    .out_hop(ring_out_hop),
+    .out_tag(ring_out_tag),
+    .out_addr(ring_out_addr),
+    .out_data(ring_out_data)
+  );
+
+  // Bench state
+  string test_name;
+  int unsigned seed;
+  wmb_random random;
+  wmb_byte_source bytes;
+  wmb_host_memory memory;
+  wmb_expected_memory expected;
+  wmb_top_registers top_registers;
+  wmb_port_registers port_registers[8];
+  wmb_host_controller host;
+  bit monitor_on;
+  bit bounds_on;
+  bit traffic_on;
+  bit snoops_on;
+  int snoop_percent;
+  bit [45:0] next_address;
+  int next_group;
+  int running;
+
+  // Generate the clocks, each channel at its own phase
+  initial begin
+    core_period = 1.176;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 1'b0;
+    ring_clk = 1'b0;
+    scan_clk = 1'b0;
+    ch_clk = '0;
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #1.301;
+        forever #5.0 ring_clk = ~ring_clk;
+      end
+      begin
+        #2.013;
+        forever #5.0 scan_clk = ~scan_clk;
+      end
+    join_none
+  end
+
+  for (genvar channel = 0; channel < 8; channel++) begin : channel_clocks
+    initial begin
+      #(0.371 + 0.3 * channel);
+      forever #1.25 ch_clk[channel] = ~ch_clk[channel];
+    end
+  end
+
+  // Count cycles
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
+  // Drive the controller's side of the link
+  always @(negedge core_clk) begin
+    if (host != null) begin
+      host.drive(core_cycle);
+      d2h_req_credit <= host.drive_request_credit;
+      d2h_data_credit <= host.drive_data_credit;
+      d2h_rsp_credit <= host.drive_response_credit;
+      h2d_req_valid <= host.drive_snoop;
+      h2d_req_opcode <= host.drive_snoop_opcode;
+      h2d_req_addr <= host.drive_snoop_addr;
+      h2d_req_uqid <= host.drive_snoop_uqid;
+      h2d_rsp_valid <= host.drive_response;
+      h2d_rsp_opcode <= host.drive_response_opcode;
+      h2d_rsp_cqid <= host.drive_response_cqid;
+      h2d_data_valid <= host.drive_data;
+      h2d_data_cqid <= host.drive_data_cqid;
+      h2d_data_data <= host.drive_data_line;
+    end
+  end
+
+  // Check the block's side of the link
+  always @(posedge core_clk) begin
+    if (monitor_on) begin
+      if ((d2h_req_valid !== 1'b0 && d2h_req_valid !== 1'b1) || (d2h_data_valid !== 1'b0 && d2h_data_valid !== 1'b1) ||
+          (d2h_rsp_valid !== 1'b0 && d2h_rsp_valid !== 1'b1))
+        fail("a D2H valid is unknown");
+      if ((h2d_req_credit !== 1'b0 && h2d_req_credit !== 1'b1) || (h2d_rsp_credit !== 1'b0 && h2d_rsp_credit !== 1'b1) ||
+          (h2d_data_credit !== 1'b0 && h2d_data_credit !== 1'b1))
+        fail("an H2D credit is unknown");
+      host.sample(core_cycle,
+                  d2h_req_valid === 1'b1, d2h_req_opcode, d2h_req_addr, d2h_req_cqid,
+                  d2h_data_valid === 1'b1, d2h_data_fwd === 1'b1, d2h_data_tag, d2h_data_data,
+                  d2h_rsp_valid === 1'b1, d2h_rsp_opcode, d2h_rsp_uqid, d2h_rsp_void === 1'b1, d2h_rsp_cqid,
+                  h2d_req_credit === 1'b1, h2d_rsp_credit === 1'b1, h2d_data_credit === 1'b1);
+    end
+  end
+
+  // Check the reset bounds at the pins
+  int core_fall_core_edges;
+  int core_high_edges;
+  bit core_reset_seen;
+  bit core_hold_ready;
+  int core_fall_ch_edges [8];
+  int ch_low_edges [8];
+
+  always @(negedge core_rst_n) begin
+    if (bounds_on) begin
+      core_reset_seen = 1;
+      core_hold_ready = 1;
+      core_fall_core_edges = 0;
+      core_high_edges = 0;
+      foreach (core_fall_ch_edges[c])
+        core_fall_ch_edges[c] = 0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (bounds_on && core_reset_seen) begin
+      core_fall_core_edges++;
+      if (core_rst_n === 1'b0) begin
+        core_high_edges = 0;
+        if (core_fall_core_edges >= 5 &&
+            (d2h_req_valid !== 1'b0 || d2h_data_valid !== 1'b0 || d2h_rsp_valid !== 1'b0 ||
+             h2d_req_credit !== 1'b0 || h2d_rsp_credit !== 1'b0 || h2d_data_credit !== 1'b0))
+          fail($sformatf("host port active at core_clk edge %0d of a core reset", core_fall_core_edges - 1));
+      end
+      else begin
+        core_high_edges++;
+        if (core_high_edges >= 5)
+          core_hold_ready = 0;
+        if (core_high_edges <= 5 && (h2d_req_credit !== 1'b0 || h2d_rsp_credit !== 1'b0 || h2d_data_credit !== 1'b0))
+          fail($sformatf("H2D credit returned at core_clk edge %0d after the reset", core_high_edges - 1));
+      end
+    end
+  end
+
+  for (genvar channel = 0; channel < 8; channel++) begin : channel_bounds
+    always @(posedge ch_clk[channel]) begin
+      if (bounds_on) begin
+        if (ch_ready[channel] !== 1'b0 && ch_ready[channel] !== 1'b1)
+          fail($sformatf("ch%0d_ready is unknown", channel));
+        if (core_reset_seen) begin
+          core_fall_ch_edges[channel]++;
+          if (core_hold_ready && core_fall_ch_edges[channel] >= 7 && ch_ready[channel] !== 1'b0)
+            fail($sformatf("ch%0d_ready high at its edge %0d of a core reset", channel, core_fall_ch_edges[channel] - 1));
+        end
+        if (ch_rst_n[channel] === 1'b0) begin
+          ch_low_edges[channel]++;
+          if (ch_low_edges[channel] >= 4 && ch_ready[channel] !== 1'b0)
+            fail($sformatf("ch%0d_ready high after %0d edges sampled its reset low", channel, ch_low_edges[channel] - 1));
+        end
+        else begin
+          ch_low_edges[channel] = 0;
+        end
+      end
+    end
+  end
+
+  // Stop a run that hangs
+  initial begin
+    #2000000;
+    fail("watchdog expired");
+    $fatal(1, "watchdog");
+  end
+
+  // Wait helpers
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  function automatic bit channels_idle();
+    for (int c = 0; c < 8; c++)
+      if (feeds[c].waiting.size() > 0 || ch_busy[c] !== 1'b0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_channels(int limit = 400000);
+    int cycles;
+    cycles = 0;
+    while (!channels_idle()) begin
+      wait_core(4);
+      cycles += 4;
+      if (cycles > limit) begin
+        fail("the channels stopped taking beats");
+        return;
+      end
+    end
+  endtask
+
+  // Ring access helpers
+  task automatic ring_access(int node, bit write, bit [7:0] addr, bit [31:0] value, output bit [31:0] result);
+    bit [2:0] status;
+    ring.access(4'(node), write, addr, value, result, status);
+    if (status != RING_ACK)
+      fail($sformatf("ring %s of node %0d register %h ended with kind %0d", write ? "write" : "read", node, addr, status));
+    else if (write && result != value)
+      fail($sformatf("ring write of node %0d register %h acknowledged with %h", node, addr, result));
+  endtask
+
+  task automatic ring_write(int node, bit [7:0] addr, bit [31:0] value);
+    bit [31:0] result;
+    ring_access(node, 1, addr, value, result);
+    if (node == 0)
+      top_registers.write(addr, value);
+    else
+      port_registers[node - 1].write(addr, value);
+  endtask
+
+  task automatic ring_read(int node, bit [7:0] addr, output bit [31:0] value);
+    ring_access(node, 0, addr, 0, value);
+  endtask
+
+  // Read a register, predicted exactly only while the block is quiet
+  task automatic ring_check(int node, bit [7:0] addr, bit quiet);
+    bit [31:0] value;
+    bit [31:0] want;
+    bit exact;
+    ring_read(node, addr, value);
+    if (node == 0) begin
+      want = top_registers.expected(addr, exact);
+      if (addr == 8'h04) begin
+        want = {8'd0, 8'(host.response_credits), 8'(host.data_credits), 8'(host.request_credits)};
+        exact = 1;
+      end
+      if (addr == 8'h18) begin
+        want = 0;
+        exact = 1;
+      end
+      if (!quiet && addr inside {8'h04, 8'h0C, 8'h10, 8'h14, 8'h18})
+        exact = 0;
+    end
+    else begin
+      want = port_registers[node - 1].expected(addr, exact);
+      if (!quiet && addr inside {8'h0C, 8'h10, 8'h14, 8'h18})
+        exact = 0;
+      if (addr inside {8'h10, 8'h14})
+        exact = 0;
+    end
+    if (exact && value != want)
+      fail($sformatf("node %0d register %h reads %h, expected %h", node, addr, value, want));
+    else
+      note($sformatf("node %0d register %h reads %h", node, addr, value));
+  endtask
+
+  task automatic set_timeouts(bit enable, int value);
+    for (int p = 0; p < 8; p++) begin
+      ring_write(p + 1, 8'h04, value);
+      ring_write(p + 1, 8'h00, enable);
+    end
+  endtask
+
+  // Traffic helpers
+  function automatic bit [45:0] fresh_address(int channel);
+    bit [63:0] high;
+    bit [45:0] addr;
+    high = random.next();
+    addr = {3'(channel), high[42:20], next_address[19:0]};
+    next_address++;
+    return addr;
+  endfunction
+
+  function automatic void push_full_line(int channel, bit [45:0] addr);
+    for (int lane = 0; lane < 8; lane++)
+      feeds[channel].push(bytes.fragment(addr, 8 * lane, 8, 0));
+  endfunction
+
+  // Random fragments of several lines on one channel
+  task automatic channel_traffic(int channel, int lines, int window, int partial_percent, int reuse_percent);
+    wmb_address_queue active[$];
+    bit [45:0] recent[$];
+    int started;
+    started = 0;
+    while (started < lines || active.size() > 0) begin
+      while (started < lines && active.size() < window) begin
+        wmb_address_queue entry;
+        bit [45:0] addr;
+        wmb_beat pieces[$];
+        entry = new();
+        if (recent.size() > 0 && random.chance(reuse_percent))
+          addr = recent[random.below(recent.size())];
+        else
+          addr = fresh_address(channel);
+        cut_line(random, bytes, addr, FULL_MASK, random.chance(partial_percent) ? 25 : 0, pieces);
+        entry.beats = pieces;
+        if (entry.beats.size() > 0)
+          active.push_back(entry);
+        recent.push_back(addr);
+        if (recent.size() > 12)
+          void'(recent.pop_front());
+        started++;
+      end
+      if (active.size() > 0) begin
+        int pick;
+        pick = random.below(active.size());
+        feeds[channel].push(active[pick].beats.pop_front());
+        if (active[pick].beats.size() == 0)
+          active.delete(pick);
+      end
+      while (feeds[channel].waiting.size() > 24)
+        @(posedge core_clk);
+    end
+  endtask
+
+  task automatic all_channels(int lines, int window, int partial_percent, int reuse_percent);
+    for (int c = 0; c < 8; c++) begin
+      running++;
+      fork
+        automatic int channel = c;
+        begin
+          channel_traffic(channel, lines, window, partial_percent, reuse_percent);
+          running--;
+        end
+      join_none
+    end
+    wait (running == 0);
+  endtask
+
+  // Background traffic and snoops
+  task automatic start_background_traffic();
+    traffic_on = 1;
+    for (int c = 0; c < 8; c++) begin
+      fork
+        automatic int channel = c;
+        while (traffic_on) begin
+          if (feeds[channel].waiting.size() < 8)
+            channel_traffic(channel, 2, 2, 30, 10);
+          else
+            @(posedge core_clk);
+        end
+      join_none
+    end
+  endtask
+
+  task automatic stop_background_traffic();
+    traffic_on = 0;
+    wait_core(40);
+    wait_channels();
+  endtask
+
+  // Snoop addresses that the block is likely to hold
+  always @(posedge core_clk) begin
+    if (snoops_on && host != null && host.link_up && host.snoop_queue.size() == 0 && random.chance(snoop_percent)) begin
+      bit [45:0] choices[$];
+      foreach (host.by_cqid[cqid])
+        choices.push_back(host.by_cqid[cqid].addr);
+      if (host.rdown_addrs.size() > 0)
+        choices.push_back(host.rdown_addrs[host.rdown_addrs.size() - 1]);
+      if (choices.size() > 0)
+        host.snoop_queue.push_back(choices[random.below(choices.size())]);
+    end
+  end
+
+  // Wait until every beat has left the block and the host is idle
+  task automatic wait_quiet(int limit = 300000);
+    int cycles;
+    int unsigned seen;
+    wait_channels();
+    cycles = 0;
+    forever begin
+      seen = host.write_count + host.rdown_count + host.snoop_count;
+      while (!host.idle()) begin
+        wait_core(8);
+        cycles += 8;
+        if (cycles > limit) begin
+          fail($sformatf("the host still waits after %0d cycles: %0d requests, %0d snoops",
+                         limit, host.by_cqid.size(), host.snoops.size()));
+          foreach (host.by_cqid[cqid]) begin
+            note($sformatf("CQID %0d opcode %0d addr %h go %0d data %0d pulled %0d", cqid, host.by_cqid[cqid].opcode,
+                           host.by_cqid[cqid].addr, host.by_cqid[cqid].go_edge, host.by_cqid[cqid].data_edge,
+                           host.by_cqid[cqid].pulled));
+            break;
+          end
+          return;
+        end
+      end
+      wait_core(400);
+      cycles += 400;
+      if (host.idle() && seen == host.write_count + host.rdown_count + host.snoop_count)
+        break;
+      if (cycles > limit) begin
+        fail("the block never went quiet");
+        return;
+      end
+    end
+  endtask
+
+  // Flush every port and compare host memory
+  task automatic flush_and_check(bit counters);
+    string first_difference;
+    int differences;
+    bit [31:0] value;
+    snoops_on = 0;
+    host.hold_go = 0;
+    host.hold_data = 0;
+    host.hold_pulls = 0;
+    host.hold_request_credits = 0;
+    host.hold_data_credits = 0;
+    host.hold_go_of.delete();
+    host.hold_data_of.delete();
+    host.hold_pull_of.delete();
+    wait_channels();
+    set_timeouts(1, 16);
+    wait_quiet();
+    differences = expected.compare(first_difference);
+    if (differences != 0)
+      fail($sformatf("host memory differs in %0d lines, first at %s", differences, first_difference));
+    else
+      note($sformatf("host memory agrees: %0d writes, %0d RdOwn, %0d snoops, %0d lines ignored",
+                     host.write_count, host.rdown_count, host.snoop_count, expected.ignored.size()));
+    ring_check(0, 8'h18, 1);
+    if (counters) begin
+      ring_check(0, 8'h04, 1);
+      ring_check(0, 8'h0C, 1);
+      ring_check(0, 8'h10, 1);
+      ring_check(0, 8'h14, 1);
+      for (int p = 0; p < 8; p++)
+        ring_check(p + 1, 8'h0C, 1);
+    end
+  endtask
+
+  // Wait for a condition on the host, bounded
+  task automatic wait_rdown(bit [45:0] addr, int limit);
+    int cycles;
+    cycles = 0;
+    while (!host.rdown_of.exists(addr)) begin
+      wait_core(1);
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("no RdOwn of %h arrived", addr));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_write(bit [45:0] addr, int limit);
+    int cycles;
+    cycles = 0;
+    while (!host.write_of.exists(addr)) begin
+      wait_core(1);
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("no write of %h arrived", addr));
+        return;
+      end
+    end
+  endtask
+
+  task automatic snoop_and_wait(bit [45:0] addr, int limit, output wmb_snoop snoop);
+    int cycles;
+    bit [11:0] uqid;
+    uqid = host.next_uqid;
+    host.snoop_queue.push_back(addr);
+    cycles = 0;
+    snoop = null;
+    while (snoop == null || !snoop.answered) begin
+      wait_core(1);
+      if (snoop == null && host.snoops.exists(uqid))
+        snoop = host.snoops[uqid];
+      cycles++;
+      if (snoop != null && !host.snoops.exists(uqid))
+        break;
+      if (cycles > limit) begin
+        fail($sformatf("snoop of %h not answered in %0d cycles", addr, limit));
+        return;
+      end
+    end
+    note($sformatf("snoop of %h answered %s", addr, snoop.forwarded ? "RspIFwdM" : "RspIHitI"));
+  endtask
+
+  // Measure lines issued per cycle from a backlog in every port
+  //
+  // Grants are stopped through the ring until every channel is held off,
+  // so each port holds whole lines and a full FIFO. Once grants resume, the
+  // window runs from the first write to the write of the first port's last
+  // line taken before the release.
+  task automatic measure_d2h();
+    bit [45:0] lines_of [8][$];
+    int unsigned taken_at_release [8];
+    longint first_edge;
+    longint end_edge;
+    int count;
+    real rate;
+    note("d2h measurement");
+    host.credit_delay_max = 2;
+    host.pull_delay_max = 4;
+    host.done_delay_max = 4;
+    host.go_delay_max = 4;
+    host.data_delay_max = 4;
+    for (int i = 0; i < 96; i++) begin
+      host.request_due.push_back(core_cycle);
+      host.data_due.push_back(core_cycle);
+    end
+    ring_write(0, 8'h00, 32'd0);
+    for (int c = 0; c < 8; c++)
+      feeds[c].taken_count = 0;
+
+    // Send whole lines until every channel is held off
+    begin
+      int low_run [8];
+      bit all_low;
+      foreach (low_run[c])
+        low_run[c] = 0;
+      all_low = 0;
+      for (int cycle = 0; cycle < 40000 && !all_low; cycle++) begin
+        @(posedge core_clk);
+        all_low = 1;
+        for (int c = 0; c < 8; c++) begin
+          if (ch_ready[c] === 1'b0)
+            low_run[c]++;
+          else
+            low_run[c] = 0;
+          if (low_run[c] < 150) begin
+            all_low = 0;
+            if (feeds[c].waiting.size() < 16 && lines_of[c].size() < 200) begin
+              bit [45:0] addr;
+              addr = fresh_address(c);
+              lines_of[c].push_back(addr);
+              push_full_line(c, addr);
+            end
+          end
+        end
+      end
+      if (!all_low) begin
+        fail("the ports never backed up with grants stopped");
+        ring_write(0, 8'h00, 32'd1);
+        return;
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      taken_at_release[c] = feeds[c].taken_count / 8;
+      feeds[c].waiting.delete();
+    end
+    host.write_edges.delete();
+    host.write_addrs.delete();
+    host.record_writes = 1;
+    host.response_starved = 0;
+    ring_write(0, 8'h00, 32'd1);
+    wait_channels();
+    wait_core(400);
+    host.record_writes = 0;
+
+    // Find the window
+    if (host.write_edges.size() == 0) begin
+      fail("no write after grants resumed");
+      return;
+    end
+    first_edge = host.write_edges[0];
+    end_edge = -1;
+    // Leave out the last 4 lines of each channel, because up to 32 of their
+    // beats may still wait in the FIFO and the pipeline at the release.
+    for (int c = 0; c < 8; c++) begin
+      longint last;
+      if (taken_at_release[c] < 5) begin
+        fail($sformatf("channel %0d held only %0d lines at the release", c, taken_at_release[c]));
+        return;
+      end
+      last = -1;
+      foreach (host.write_addrs[i])
+        if (host.write_addrs[i] == lines_of[c][taken_at_release[c] - 5])
+          last = host.write_edges[i];
+      if (last < 0) begin
+        fail($sformatf("the last held line of channel %0d was never written", c));
+        return;
+      end
+      if (end_edge < 0 || last < end_edge)
+        end_edge = last;
+    end
+    count = 0;
+    foreach (host.write_edges[i])
+      if (host.write_edges[i] >= first_edge && host.write_edges[i] <= end_edge)
+        count++;
+    if (count < 16) begin
+      fail($sformatf("the d2h window holds only %0d writes", count));
+      return;
+    end
+    rate = real'(count) / real'(end_edge - first_edge + 1);
+    note($sformatf("%0d writes in %0d core cycles, completions held %0d cycles for want of an H2D response credit",
+                   count, end_edge - first_edge + 1, host.response_starved));
+    for (int i = 1; i < host.write_edges.size() && host.write_edges[i] <= end_edge; i++)
+      if (host.write_edges[i] != host.write_edges[i - 1] + 1)
+        note($sformatf("no write in the %0d cycles before cycle %0d of the window",
+                       host.write_edges[i] - host.write_edges[i - 1] - 1, host.write_edges[i] - first_edge));
+    $display("FIGURE d2h_gbps %0.2f", rate * 64.0 * 0.85);
+    host.credit_delay_max = 8;
+    host.pull_delay_max = 30;
+    host.done_delay_max = 10;
+    host.go_delay_max = 20;
+    host.data_delay_max = 20;
+  endtask
+
+  // Check the latency of a lone full line on each channel
+  task automatic check_latency();
+    note("latency of a lone full line on each channel");
+    host.write_edges.delete();
+    host.write_addrs.delete();
+    host.record_writes = 1;
+    for (int c = 0; c < 8; c++) begin
+      bit [45:0] addr;
+      longint taken;
+      longint issued;
+      real latency;
+      addr = fresh_address(c);
+      push_full_line(c, addr);
+      wait_channels();
+      wait_core(60);
+      taken = feeds[c].recent[feeds[c].recent.size() - 1].take_cycle;
+      issued = -1;
+      foreach (host.write_addrs[i])
+        if (host.write_addrs[i] == addr)
+          issued = host.write_edges[i];
+      if (issued < 0) begin
+        fail($sformatf("the lone full line of channel %0d was not written", c));
+        continue;
+      end
+      latency = real'(issued - taken) * core_period;
+      note($sformatf("channel %0d: ItoMWr %0.2f ns after the last beat was taken", c, latency));
+      if (latency > 2 * 2.5 + 15 * core_period)
+        fail($sformatf("channel %0d line took %0.2f ns from its last beat to its ItoMWr", c, latency));
+    end
+    host.record_writes = 0;
+  endtask
+
+  // Test: sustained workload and the D2H figure
+  task automatic test_workload();
+    set_timeouts(1, 200);
+    check_latency();
+    note("sustained traffic on every channel");
+    snoops_on = 1;
+    snoop_percent = 2;
+    all_channels(30, 6, 15, 10);
+    snoops_on = 0;
+    wait_quiet();
+    measure_d2h();
+    note("sustained traffic after the measurement");
+    snoops_on = 1;
+    all_channels(20, 6, 15, 10);
+    flush_and_check(1);
+  endtask
+
+  // Test: random traffic, reordered answers and snoops
+  task automatic test_random();
+    host.go_delay_max = 60;
+    host.data_delay_max = 60;
+    host.pull_delay_max = 120;
+    host.done_delay_max = 40;
+    host.credit_delay_max = 20;
+    set_timeouts(1, 24 + random.below(200));
+    snoops_on = 1;
+    snoop_percent = 4;
+    note("random fragments on every channel");
+    all_channels(30, 10, 40, 30);
+    note("lines written by all channels, each owning its own bytes");
+    for (int c = 0; c < 8; c++) begin
+      running++;
+      fork
+        automatic int channel = c;
+        begin
+          for (int round = 0; round < 16; round++) begin
+            bit [45:0] addr;
+            bit [63:0] owned;
+            wmb_beat pieces[$];
+            addr = {3'd7, 43'h1234} + 46'(random.below(6));
+            for (int b = 0; b < 64; b++)
+              owned[b] = (b % 8) == channel;
+            cut_line(random, bytes, addr, owned, 10, pieces);
+            foreach (pieces[i])
+              feeds[channel].push(pieces[i]);
+            repeat (random.range(40, 400)) @(posedge core_clk);
+          end
+          running--;
+        end
+      join_none
+    end
+    wait (running == 0);
+    flush_and_check(1);
+  endtask
+
+  // Test: snoops against each state of a line
+  task automatic test_snoop();
+    wmb_snoop snoop;
+    bit [45:0] addr;
+    bit [31:0] value;
+    set_timeouts(1, 8);
+
+    note("snoop before GO");
+    addr = fresh_address(0);
+    host.hold_go_of[addr] = 1;
+    host.hold_data_of[addr] = 1;
+    feeds[0].push(bytes.fragment(addr, 10, 6, 1));
+    wait_rdown(addr, 2000);
+    snoop_and_wait(addr, 400, snoop);
+    if (snoop != null && snoop.forwarded)
+      fail("snoop before GO was forwarded");
+    host.hold_go_of.delete();
+    host.hold_data_of.delete();
+    wait_quiet();
+
+    note("snoop between GO and data");
+    addr = fresh_address(0);
+    host.hold_data_of[addr] = 1;
+    feeds[0].push(bytes.fragment(addr, 30, 8, 0));
+    feeds[0].push(bytes.fragment(addr, 2, 3, 3));
+    wait_rdown(addr, 2000);
+    while (host.by_cqid[host.rdown_of[addr]].go_edge < 0)
+      wait_core(1);
+    wait_core(5);
+    host.snoop_queue.push_back(addr);
+    wait_core(60);
+    foreach (host.snoops[uqid])
+      if (host.snoops[uqid].addr == addr && host.snoops[uqid].answered)
+        fail("snoop after GO was answered before the line's data");
+    host.hold_data_of.delete();
+    wait_quiet();
+
+    // Take the RdOwn first, because requests leave in grant order and it
+    // would otherwise wait behind the parked writes.
+    note("snoop after the merge, with every write waiting for a pull");
+    addr = fresh_address(0);
+    host.hold_go_of[addr] = 1;
+    feeds[0].push(bytes.fragment(addr, 40, 8, 0));
+    wait_rdown(addr, 2000);
+    host.hold_pulls = 1;
+    for (int line = 0; line < 10; line++)
+      push_full_line(1 + line % 3, fresh_address(1 + line % 3));
+    wait_channels();
+    wait_core(300);
+    if (host.data_credits > 1)
+      fail($sformatf("the block holds %0d data credits with every pull withheld", host.data_credits));
+    host.hold_go_of.delete();
+    while (host.rdown_of.exists(addr) && host.by_cqid[host.rdown_of[addr]].data_edge < 0)
+      wait_core(1);
+    wait_core(20);
+    snoop_and_wait(addr, 400, snoop);
+    if (snoop != null && !snoop.forwarded)
+      fail("snoop of a merged line was not forwarded");
+    host.hold_pulls = 0;
+    wait_quiet();
+
+    note("snoop of an issued write");
+    addr = fresh_address(2);
+    host.hold_pull_of[addr] = 1;
+    push_full_line(2, addr);
+    wait_write(addr, 2000);
+    wait_core(10);
+    snoop_and_wait(addr, 400, snoop);
+    if (snoop != null && !snoop.forwarded)
+      fail("snoop of an issued write was not forwarded");
+    note("second snoop of a voided write");
+    snoop_and_wait(addr, 400, snoop);
+    if (snoop != null && snoop.forwarded)
+      fail("second snoop of a voided write was forwarded");
+    host.hold_pull_of.delete();
+    wait_quiet();
+
+    note("GO_Err");
+    host.go_error_percent = 100;
+    addr = fresh_address(3);
+    feeds[3].push(bytes.fragment(addr, 0, 4, 0));
+    wait_rdown(addr, 2000);
+    host.go_error_percent = 0;
+    wait_quiet();
+    ring_check(0, 8'h08, 1);
+    ring_write(0, 8'h08, 32'h1234_5678);
+    ring_check(0, 8'h08, 1);
+
+    note("random snoops in traffic");
+    snoops_on = 1;
+    snoop_percent = 10;
+    all_channels(12, 6, 50, 40);
+    flush_and_check(1);
+  endtask
+
+  // Test: credits withheld, tracker and buffer full
+  task automatic test_credit();
+    bit [45:0] addr;
+    bit [31:0] value;
+    int unsigned writes_before;
+    set_timeouts(1, 8);
+
+    note("no data credit: a full line then a partial line of one address");
+    host.hold_pulls = 1;
+    for (int line = 0; line < 10; line++)
+      push_full_line(1 + line % 3, fresh_address(1 + line % 3));
+    wait_channels();
+    wait_core(300);
+    addr = fresh_address(0);
+    push_full_line(0, addr);
+    wait_channels();
+    wait_core(100);
+    feeds[0].push(bytes.fragment(addr, 12, 8, 2));
+    wait_channels();
+    wait_core(400);
+    host.hold_pulls = 0;
+    wait_quiet();
+    foreach (host.rdown_addrs[i])
+      if (host.rdown_addrs[i] == addr)
+        fail($sformatf("RdOwn of %h, whose full line was parked", addr));
+
+    note("a partial line then a full line of one address");
+    addr = fresh_address(0);
+    host.hold_go_of[addr] = 1;
+    feeds[0].push(bytes.fragment(addr, 50, 8, 0));
+    wait_rdown(addr, 2000);
+    push_full_line(0, addr);
+    wait_channels();
+    wait_core(200);
+    host.hold_go_of.delete();
+    wait_quiet();
+
+    note("a partial line behind an issued write of its address");
+    addr = fresh_address(4);
+    host.hold_pull_of[addr] = 1;
+    push_full_line(4, addr);
+    wait_write(addr, 2000);
+    feeds[4].push(bytes.fragment(addr, 20, 4, 0));
+    wait_channels();
+    wait_core(100);
+    push_full_line(4, addr);
+    wait_channels();
+    wait_core(200);
+    if (host.rdown_of.exists(addr))
+      fail("RdOwn issued while a write of its address was outstanding");
+    host.hold_pull_of.delete();
+    wait_quiet();
+
+    note("tracker full");
+    host.hold_go = 1;
+    writes_before = host.write_count;
+    for (int line = 0; line < 48; line++)
+      feeds[line % 6].push(bytes.fragment(fresh_address(line % 6), 8 * (line % 8), 4, 0));
+    for (int line = 0; line < 16; line++)
+      push_full_line(7, fresh_address(7));
+    wait_channels();
+    wait_core(1500);
+    if (host.own_wait_peak != 32)
+      fail($sformatf("the tracker held %0d RdOwn at most, not 32", host.own_wait_peak));
+    ring_read(0, 8'h18, value);
+    note($sformatf("LIVE reads %h", value));
+    if (value[13:8] != 6'd32)
+      fail($sformatf("LIVE shows %0d lines in OWN_WAIT, not 32", value[13:8]));
+    if (host.write_count - writes_before < 16)
+      fail($sformatf("%0d full lines written while the tracker was full", host.write_count - writes_before));
+    host.hold_go = 0;
+    wait_quiet();
+
+    note("no request credit");
+    host.hold_request_credits = 1;
+    for (int c = 0; c < 8; c++)
+      for (int line = 0; line < 4; line++)
+        push_full_line(c, fresh_address(c));
+    wait_core(3000);
+    host.hold_request_credits = 0;
+    wait_quiet();
+
+    note("every buffer line in use");
+    host.hold_go = 1;
+    host.hold_pulls = 1;
+    for (int c = 0; c < 8; c++)
+      for (int line = 0; line < 10; line++)
+        push_full_line(c, fresh_address(c));
+    for (int line = 0; line < 40; line++)
+      feeds[line % 8].push(bytes.fragment(fresh_address(line % 8), 0, 8, 0));
+    wait_core(4000);
+    ring_read(0, 8'h18, value);
+    note($sformatf("LIVE reads %h", value));
+    if (value[6:0] != 7'd64)
+      fail($sformatf("LIVE shows %0d buffer lines in use, not 64", value[6:0]));
+    host.hold_go = 0;
+    host.hold_pulls = 0;
+    wait_quiet();
+
+    note("random pull delays and few data credits");
+    host.pull_delay_max = 300;
+    all_channels(10, 4, 30, 20);
+    host.pull_delay_max = 30;
+    flush_and_check(1);
+  endtask
+
+  // Test: merges at the top while H2D data arrives
+  task automatic test_merge();
+    host.go_delay_max = 6;
+    host.data_delay_max = 3;
+    host.done_delay_max = 30;
+    set_timeouts(1, 12);
+    snoops_on = 1;
+    snoop_percent = 3;
+    note("lines written by four channels, and rewritten lines");
+    for (int c = 0; c < 8; c++) begin
+      running++;
+      fork
+        automatic int channel = c;
+        begin
+          for (int round = 0; round < 40; round++) begin
+            bit [45:0] addr;
+            bit [63:0] owned;
+            wmb_beat pieces[$];
+            if (channel < 4) begin
+              addr = {3'd6, 43'h5000} + 46'(random.below(4));
+              for (int b = 0; b < 64; b++)
+                owned[b] = (b % 4) == channel;
+            end
+            else begin
+              addr = {3'(channel), 43'h77} + 46'(random.below(3));
+              owned = FULL_MASK;
+            end
+            cut_line(random, bytes, addr, owned, 0, pieces);
+            foreach (pieces[i])
+              feeds[channel].push(pieces[i]);
+            repeat (random.range(0, 80)) @(posedge core_clk);
+          end
+          running--;
+        end
+      join_none
+    end
+    wait (running == 0);
+
+    note("more lines than a port holds, with timeouts off");
+    snoops_on = 0;
+    ring_write(6, 8'h00, 32'd0);
+    for (int line = 0; line < 100; line++)
+      feeds[5].push(bytes.fragment(fresh_address(5), random.below(60), 4, 0));
+    wait_channels();
+    wait_core(500);
+    flush_and_check(1);
+  endtask
+
+  // Test: resets in mid-traffic
+  task automatic test_reset();
+    bit [31:0] value;
+    bit [2:0] status;
+    set_timeouts(1, 64);
+    snoops_on = 1;
+    snoop_percent = 3;
+    start_background_traffic();
+
+    for (int round = 0; round < 2; round++) begin
+      wait_core(1500 + random.below(500));
+      note("core reset with a link reset");
+      #0.031;
+      core_reset(100.0);
+      ring_check(0, 8'h00, 0);
+      set_timeouts(1, 64);
+
+      wait_core(800);
+      note("channel reset alone");
+      #0.029;
+      channel_reset(round * 5 % 8, 100.0);
+
+      wait_core(800);
+      note("ring reset alone");
+      ring_write(0, 8'h00, 32'd1);
+      ring_reset(60.0, 3, 8'h04);
+    end
+
+    wait_core(1000);
+    note("every reset together at its minimum length");
+    #0.031;
+    for (int c = 0; c < 8; c++) begin
+      running++;
+      fork
+        automatic int channel = c;
+        begin
+          channel_reset(channel, 100.0);
+          running--;
+        end
+      join_none
+    end
+    fork
+      core_reset(100.0);
+      begin
+        ring_rst_n = 1'b0;
+        #60.0;
+        ring_release_and_read(0, 8'h1C, value, status);
+        if (!(status inside {RING_ACK, RING_RETRY}))
+          fail($sformatf("first flit after the ring reset ended with kind %0d", status));
+      end
+    join
+    wait (running == 0);
+    set_timeouts(1, 64);
+    wait_core(2000);
+    stop_background_traffic();
+    flush_and_check(0);
+  endtask
+
+  // Test: every register of every node
+  task automatic test_ring();
+    wmb_flit answer;
+    bit found;
+    bit [31:0] value;
+    note("top registers");
+    for (int addr = 0; addr < 32; addr += 4)
+      ring_check(0, 8'(addr), 1);
+    ring_check(0, 8'h20, 1);
+    ring_check(0, 8'h02, 1);
+    ring_check(0, 8'h1D, 1);
+    ring_write(0, 8'h00, 32'hFFFF_FFFE);
+    ring_check(0, 8'h00, 1);
+    ring_write(0, 8'h00, 32'hFFFF_FFFF);
+    ring_check(0, 8'h00, 1);
+    ring_write(0, 8'h1C, 32'h0);
+    ring_write(0, 8'h0C, 32'h0);
+    ring_check(0, 8'h1C, 1);
+
+    note("port registers");
+    for (int p = 0; p < 8; p++) begin
+      for (int addr = 0; addr < 32; addr += 4)
+        ring_check(p + 1, 8'(addr), 1);
+      ring_write(p + 1, 8'h04, 32'h100 + p);
+      ring_check(p + 1, 8'h04, 1);
+    end
+
+    note("counters after traffic");
+    set_timeouts(1, 16);
+    all_channels(6, 3, 30, 0);
+    flush_and_check(1);
+    ring_check(0, 8'h08, 1);
+
+    note("retry at the top and at a port");
+    for (int node = 0; node < 9; node += 4) begin
+      bit [3:0] first_tag;
+      bit [3:0] second_tag;
+      first_tag = ring.take_tag();
+      second_tag = ring.take_tag();
+      ring.send(ring.make(RING_READ, 4'(node), first_tag, 8'h1C, 32'd0));
+      ring.send(ring.make(RING_READ, 4'(node), second_tag, 8'h1C, 32'd0));
+      ring.wait_answer(second_tag, 60, answer, found);
+      if (!found || answer.kind != RING_RETRY)
+        fail($sformatf("the second request to node %0d was not retried: %p", node, answer));
+      ring.wait_answer(first_tag, 100, answer, found);
+      if (!found || answer.kind != RING_ACK || answer.data != (node == 0 ? TOP_ID : PORT_ID))
+        fail($sformatf("the first request to node %0d ended with %p", node, answer));
+    end
+
+    note("flits pass every node");
+    for (int kind = 0; kind < 8; kind++) begin
+      bit [3:0] tag;
+      bit [3:0] hop;
+      longint sent;
+      bit seen;
+      tag = ring.take_tag();
+      hop = kind inside {0, 1} ? 4'(9 + random.below(7)) : 4'(random.below(16));
+      ring.received.delete();
+      ring.received_cycle.delete();
+      @(posedge ring_clk);
+      ring.send(ring.make(3'(kind), hop, tag, 8'h10, 32'hBEEF_0000 + kind));
+      sent = ring_cycle;
+      seen = 0;
+      for (int cycle = 0; cycle < 14 && !seen; cycle++) begin
+        @(negedge ring_clk);
+        foreach (ring.received[i])
+          if (ring.received[i].tag == tag) begin
+            wmb_flit flit;
+            flit = ring.received[i];
+            seen = 1;
+            if (flit.kind != kind || flit.addr != 8'h10 || flit.data != 32'hBEEF_0000 + kind ||
+                flit.hop != (kind inside {0, 1} ? hop - 4'd9 : hop))
+              fail($sformatf("flit of kind %0d hop %0d left as %p", kind, hop, flit));
+            if (ring.received_cycle[i] - sent != 10)
+              fail($sformatf("flit took %0d ring cycles around the ring", ring.received_cycle[i] - sent - 1));
+          end
+      end
+      if (!seen)
+        fail($sformatf("flit of kind %0d hop %0d never left the ring", kind, hop));
+    end
+  endtask
+
+  // Reset helpers
+  task automatic core_reset(real length);
+    bit [31:0] value;
+    foreach (expected.beats.written[addr])
+      expected.ignore(addr);
+    core_rst_n = 1'b0;
+    host.reset_link();
+    #(length);
+    core_rst_n = 1'b1;
+    foreach (expected.beats.written[addr])
+      expected.ignore(addr);
+    top_registers.reset();
+    foreach (port_registers[p])
+      port_registers[p].reset();
+    wait_core(2);
+    host.start_link(core_cycle);
+  endtask
+
+  task automatic channel_reset(int channel, real length);
+    foreach (feeds[channel].recent[i])
+      expected.ignore(feeds[channel].recent[i].addr);
+    feeds[channel].tail_group = ++next_group;
+    ch_rst_n[channel] = 1'b0;
+    #(length);
+    ch_rst_n[channel] = 1'b1;
+    feeds[channel].tail_group = 0;
+  endtask
+
+  // Release the ring and send a read at edge k+3
+  task automatic ring_release_and_read(int node, bit [7:0] addr, output bit [31:0] value, output bit [2:0] status);
+    wmb_flit answer;
+    bit found;
+    bit [3:0] tag;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    ring.received.delete();
+    ring.received_cycle.delete();
+    tag = ring.take_tag();
+    ring.send(ring.make(RING_READ, 4'(node), tag, addr, 32'd0));
+    ring.wait_answer(tag, 200, answer, found);
+    status = found ? answer.kind : 3'd7;
+    value = answer.data;
+  endtask
+
+  task automatic ring_reset(real length, int node, bit [7:0] addr);
+    bit [31:0] value;
+    bit [2:0] status;
+    bit [31:0] want;
+    bit exact;
+    ring_rst_n = 1'b0;
+    #(length);
+    ring_release_and_read(node, addr, value, status);
+    want = node == 0 ? top_registers.expected(addr, exact) : port_registers[node - 1].expected(addr, exact);
+    if (status != RING_ACK)
+      fail($sformatf("first flit after the ring reset ended with kind %0d", status));
+    else if (exact && value != want)
+      fail($sformatf("node %0d register %h reads %h after the ring reset, expected %h", node, addr, value, want));
+  endtask
+
+  // Run the selected test
+  initial begin
+    bit [31:0] value;
+    bit [2:0] status;
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    random = new(64'(seed));
+    bytes = new(64'(seed) * 64'd37 + 64'd11);
+    memory = new(64'(seed) + 64'd99);
+    expected = new(memory);
+    top_registers = new();
+    for (int p = 0; p < 8; p++) begin
+      port_registers[p] = new();
+      feeds[p] = new(p, 64'(seed));
+      feeds[p].expected = expected;
+      feeds[p].registers = port_registers[p];
+    end
+    host = new(64'(seed), memory, expected, top_registers);
+    error_count = 0;
+    core_cycle = 0;
+    ring_cycle = 0;
+    monitor_on = 0;
+    bounds_on = 0;
+    traffic_on = 0;
+    snoops_on = 0;
+    snoop_percent = 0;
+    next_address = 46'h200;
+    next_group = 0;
+    running = 0;
+    core_reset_seen = 0;
+    core_hold_ready = 0;
+    foreach (ch_low_edges[c])
+      ch_low_edges[c] = 0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ch_rst_n = '0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    d2h_req_credit = 1'b0;
+    d2h_data_credit = 1'b0;
+    d2h_rsp_credit = 1'b0;
+    h2d_req_valid = 1'b0;
+    h2d_rsp_valid = 1'b0;
+    h2d_data_valid = 1'b0;
+    note($sformatf("test %s seed %0d core_clk %0.3f ns", test_name, seed, core_period));
+
+    // Release the ring last, so that its first flit finds the core running
+    #100.003;
+    monitor_on = 1;
+    bounds_on = 1;
+    core_reset_seen = 1;
+    core_hold_ready = 1;
+    core_fall_core_edges = 5;
+    core_high_edges = 0;
+    foreach (core_fall_ch_edges[c])
+      core_fall_ch_edges[c] = 7;
+    ring.listening = 1;
+    #20.0;
+    core_rst_n = 1'b1;
+    #3.1;
+    ch_rst_n = '1;
+    wait_core(2);
+    host.start_link(core_cycle);
+    #100.0;
+    ring_release_and_read(0, 8'h1C, value, status);
+    if (status != RING_ACK || value != TOP_ID)
+      fail($sformatf("first flit at ring edge k+3 gave kind %0d data %h", status, value));
+    if (host.snoop_credits != 4 || host.h2d_response_credits != 4 || host.h2d_data_credits != 2)
+      fail($sformatf("the block returned %0d snoop, %0d response and %0d data credits after reset",
+                     host.snoop_credits, host.h2d_response_credits, host.h2d_data_credits));
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "snoop": test_snoop();
+      "credit": test_credit();
+      "merge": test_merge();
+      "reset": test_reset();
+      "ring": test_ring();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_core(20);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+    else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+      $fatal(1, "bench failed");
+    end
+  end
+
+endmodule
