@@ -304,12 +304,12 @@ The port holds a line on ``line_*`` until it is taken. A line is taken at a risi
 Timeout eviction
 ----------------
 
-A line that has taken no beat for ``TIMEOUT`` core cycles is evicted as a partial line. ``line_valid`` for it rises no earlier than ``TIMEOUT`` and no later than ``TIMEOUT + 128`` core cycles after its last beat, provided the line bus is free, the FIFO leaves the pipeline empty slots and no other line expires in the same window. Each further line that expires with it may add 16 cycles. A timeout eviction never takes a beat's slot. It is held back while a beat for the same line is between lookup and the byte-valid write, and the beat's bytes are then included. ``CTRL.TIMEOUT_EN`` at 0 stops timeout evictions.
+A line that has taken no beat for ``TIMEOUT`` core cycles is evicted as a partial line. ``line_valid`` for it rises no earlier than ``TIMEOUT`` and no later than ``TIMEOUT + 128`` core cycles after its last beat, provided the line bus is free, the FIFO leaves the pipeline empty slots and no other line expires in the same window. Each further line that expires with it may add 16 cycles. A timeout eviction never takes a beat's slot. While a beat for the same line is between lookup and the byte-valid write, the timeout is dropped, and the beat starts the line's idle time again. ``CTRL.TIMEOUT_EN`` at 0 stops timeout evictions.
 
 Set conflicts and line slots
 ----------------------------
 
-The tag table has 32 sets of 2 ways. A beat whose address misses both ways of its set while both are in use evicts the least recently used way that is not pending as a partial line, and then allocates it. A beat of the victim's address that is already between lookup and the byte-valid write is included in the victim's line.
+The tag table has 32 sets of 2 ways. A beat whose address misses both ways of its set while both hold live lines evicts the least recently used way as a partial line, and then allocates it. With a pending way in the set, the beat stalls without choosing a victim. A beat of the victim's address that is already between lookup and the byte-valid write is included in the victim's line.
 
 A line slot that has been invalidated (full, timed out or chosen as victim) is pending until its data has been read out of the merge table. A pending slot is not reused and does not hit. A line is queued once, in the cycle its byte-valid row becomes all ones, or when it is evicted. A beat that has already passed lookup when its line becomes full joins that line, and its bytes leave with it. The next beat of the address, one cycle behind, sees the invalidation and starts a new line.
 

@@ -162,6 +162,8 @@ module wmb_evict (
     end
 
     // Hold the next timeout candidate
+    // Reload the candidate when its slot takes a beat, so that a slot refilled
+    // after a conflict never inherits the previous line's timeout.
     wire candidate_touched = touch_valid & (touch_index == candidate_index);
     wire candidate_load = ~candidate_valid | timeout_issue | candidate_touched;
 

@@ -99,8 +99,9 @@ module wmb_lookup (
 
     // Choose the tag read
     // Choose the read address from flops only, so that the compare result
-    // never reaches a macro input. A held beat whose tags went to another set
-    // re-reads its own set before it decides again.
+    // never reaches a macro input. A held beat re-reads its own set before
+    // each decision, because its earlier tag data misses any insert that has
+    // since left the W and V bypass.
     wire refresh = l1_valid & ~l1_fresh & ~l1_discard;
     wire side_open = side_readout ? (~fifo_valid | l1_conflicted) : ~fifo_valid;
 
@@ -191,6 +192,8 @@ module wmb_lookup (
     assign fifo_ready = l1_advance;
 
     // Check the eviction token
+    // Drop a timeout whose slot has a beat in W or V, because that beat either
+    // restarts the line's timer or has put a new line in the slot.
     wire token_live = token_index[0] ? live1 : live0;
     wire token_busy = (w_beat & (w_index == token_index)) | (v_beat & (v_index == token_index));
     wire timeout_go = token_valid & ~token_readout & token_live & ~token_busy;

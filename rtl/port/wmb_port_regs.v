@@ -7,7 +7,9 @@ module wmb_port_regs (
     input  wire        reg_valid,
     input  wire        reg_write,
     input  wire [7:0]  reg_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0] reg_wdata,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg         reg_ack,
     output reg  [31:0] reg_rdata,
 

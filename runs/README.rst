@@ -1,0 +1,61 @@
+Runs
+====
+
+Each run that decided something has a short record beside this page. The layout pictures in ``images/`` are written by ``make pictures`` from the placed DEF of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 10 12 12 14 8 10 6 10
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 001
+     - wmb_port
+     - 1fc5a3c
+     - placement
+     - -187.3
+     - -187.3
+     - not run
+     - not routed
+     - not run
+     - 3,337.1
+   * - 002
+     - wmb_port
+     - 5ccf556
+     - placement
+     - +98.5
+     - 0
+     - not run
+     - not routed
+     - not run
+     - 3,318.5
+   * - 003
+     - wmb_top
+     - e775809
+     - placement
+     - -5,235.3 (+82.2 functional)
+     - -61,017.9
+     - not run
+     - not routed
+     - not run
+     - 7,794.6
+   * - 004
+     - wmb_port
+     - 69de2f8
+     - placement
+     - +89.2
+     - 0
+     - not run
+     - not routed
+     - not run
+     - 3,751.3
+
+All setup figures are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
