@@ -5,7 +5,7 @@ BUILD := build
 PORT_DIR := $(BUILD)/wmb_port
 TOP_DIR := $(BUILD)/wmb_top
 
-.PHONY: all synth synth-port synth-top equiv equiv-port equiv-top early early-port early-top check check-port check-top FORCE
+.PHONY: all ci synth synth-port synth-top equiv equiv-port equiv-top early early-port early-top check check-port check-top FORCE
 all: synth
 
 include tools/tools.mk
@@ -88,3 +88,7 @@ FORCE:
 # scan_mode are held low and the scan outputs are left out.
 equiv-placed-port: $(PORT_DIR)/3_global_place.odb
 	@$(call prove_equal,wmb_port,$(PORT_DIR)/3_global_place.v,$(PORT_DIR)/equiv_placed)
+
+# Continuous integration
+ci:
+	@scripts/ci.sh

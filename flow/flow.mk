@@ -9,7 +9,7 @@ PORT_SETTINGS := flow/port/settings.tcl
 TOP_SETTINGS := flow/top/settings.tcl
 
 .PHONY: place-port global-place-port views-port place-top global-place-top floorplan-check \
-	floorplan-check-fails pictures
+	floorplan-check-fails floorplan-check-port floorplan-check-fails-port pictures
 
 # Run one stage: $(call layout_stage,LEVEL FOLDER,SCRIPT,SDC)
 # The log keeps every line and the console gets the project's own progress lines.
@@ -116,6 +116,18 @@ floorplan-check: $(PORT_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
 
 floorplan-check-fails: $(PORT_DIR)/4_place.odb
 	@$(call check_floorplan,wmb_port,$(PORT_DIR)/4_place.def,tests/cases/wmb_port_bad_settings.tcl,$(PORT_DIR)/check_floorplan_bad.log); \
+		if [ $$status -eq 0 ]; then echo "floorplan check: bad case passed, which is a fault"; exit 1; \
+		else echo "floorplan check: bad case refused as expected"; fi
+
+# Floorplan check of the placed port, as CI runs it
+# Global placement still lets cells stand in the macros' keep-outs, so the check reads the
+# legalized placement.
+floorplan-check-port: $(PORT_DIR)/4_place.odb
+	@$(call check_floorplan,wmb_port,$(PORT_DIR)/4_place.def,$(PORT_SETTINGS),$(PORT_DIR)/check_floorplan_port.log); \
+		test $$status -eq 0
+
+floorplan-check-fails-port: $(PORT_DIR)/4_place.odb
+	@$(call check_floorplan,wmb_port,$(PORT_DIR)/4_place.def,tests/cases/wmb_port_bad_settings.tcl,$(PORT_DIR)/check_floorplan_port_bad.log); \
 		if [ $$status -eq 0 ]; then echo "floorplan check: bad case passed, which is a fault"; exit 1; \
 		else echo "floorplan check: bad case refused as expected"; fi
 
