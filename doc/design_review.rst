@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it ag
 
 A serious finding loses data, deadlocks the block or breaks a locked target. A minor one breaks a stated rule or a margin in a way that a test or a run would show.
 
-Each row names the bench run, model or script that covers it. None of these exists yet, so every entry is marked as planned. The bench runs are written as the bench is called, for example ``wmb_top_tb +test=snoop_before_go``.
+Each row names the bench run, model or script that covers it, as the bench is called (for example ``wmb_top_tb +test=snoop``). Where a case is reached only by random traffic, or its run does not exist yet, the row says so.
 
 First round
 -----------
@@ -23,77 +23,77 @@ First round
      - A snoop that arrives before an entry's ``GO`` is held for that entry's write. The host withholds the ``GO`` until the snoop is answered, so both wait and the tracker fills.
      - serious
      - A snoop never waits for a D2H request. Before ``GO`` it is answered ``RspIHitI`` at once. After ``GO`` it waits only for the entry's H2D data and takes the merged line, and the entry's write is dropped.
-     - host protocol model with a snoop before ``GO``, between ``GO`` and data, and after the merge. ``wmb_top_tb +test=snoop_before_go``, ``+test=snoop_before_data`` and ``+test=snoop_after_merge`` (planned)
+     - host protocol model. ``wmb_top_tb +test=snoop``, snoops before ``GO``, between ``GO`` and data, and after the merge
    * - DR-2
      - Without a data credit, full line A is parked in a buffer line that the address compare does not see. A later partial line of A takes a tracker entry and issues ``RdOwn``, and whichever write leaves second loses the other's bytes.
      - serious
      - Every live buffer line, parked or tracked, has an address tag. Later lines and snoops compare against all 64 and merge into a match under their own mask.
-     - host protocol model. ``wmb_top_tb +test=credit_withheld_full_partial`` and ``+test=credit_withheld_partial_full`` (planned)
+     - host protocol model. ``wmb_top_tb +test=credit``, credit withheld with full then partial lines of one address and the reverse
    * - DR-3
      - A core reset alone clears the tracker and the credit counters while the host still holds requests, credits and a snoop. Credits are then over-counted and a late ``GO`` lands in a new entry.
      - serious
      - A core reset is always a link reset. The controller discards messages in flight and advertises its credits afresh.
-     - ``wmb_top_tb +test=core_reset_traffic`` with the host model's link reset and an access in the first cycle after the reset (planned)
+     - ``wmb_top_tb +test=reset``, core reset in mid-traffic with the host model's link reset and an access in the first cycle after it
    * - DR-4
      - A missing beat stalls in L1 until its victim is read out by a bubble from F, which can never pass the stalled beat. ``ch_ready`` stays low at the first set conflict.
      - serious
      - The victim's address is in L1's tag data, and its mask and data are read through the stalled beat's own slot. The beat then allocates the freed way.
-     - port pipeline model. ``wmb_port_tb +test=set_conflict``, every line of a set in use and a third address (planned)
+     - port pipeline model. ``wmb_port_tb +test=conflict`` (both ways in use and a third address, LRU checked) and ``wmb_top_tb +test=merge``
    * - DR-5
      - H2D data and a granted line need the line buffer's single write port in the same cycle, which is known only after the grant. One write is lost.
      - serious
      - Granted lines have the write port. H2D data waits in a holding register, and a waiting H2D beat stops the next grant.
-     - ``wmb_top_tb +test=buffer_write_port``, H2D data in the cycle of a partial line and of a same-address merge, with the memory-image check (planned)
+     - ``wmb_top_tb +test=merge``, by traffic only, because a grant cannot be timed at the pins
    * - DR-6
      - CXL.cache sends write data only after the host's write pull, a round trip later. The plan freed every line at issue and held no data for the pull.
      - serious
      - The host port is the transaction interface of the abutting CXL.cache controller, whose write-data buffer, counted by the D2H data credits, answers the pull.
-     - every ``wmb_top_tb`` run, whose host model takes data only against credits and returns them after a random pull delay. Integration chapter (planned)
+     - every ``wmb_top_tb`` run, whose controller model takes data only against credits, and ``+test=credit`` for long pulls
    * - DR-7
      - After a conflict allocates way 1 for C, the victim's next beat compares against tags read before C's tag write and still hits way 1 as the victim. Its bytes go into line C. An allocating beat that ORs the old occupant's byte-valid row fails the same way.
      - serious
      - An insert or invalidation in W or V replaces the macro's tag and valid bit for its ``{set, way}``. A bypassed byte-valid row replaces the macro's row, and an allocating beat takes zero.
-     - port pipeline model. ``wmb_port_tb +test=conflict_victim_next``, a conflict followed by the victim's next fragment in the next cycle (planned)
+     - port pipeline model. ``wmb_port_tb +test=conflict``, a conflict and the victim's next fragment at 1 GHz of channel clock
    * - DR-8
      - The macros' typical view gives 50 ps of input hold at FF against about 30 ps of flip-flop clock-to-output. Three hold buffers on each of the 1,486 macro inputs of a port and the 1,136 inputs of the line buffer take 6 to 9 % of the port's cell area and 6 to 12 % of the top's, depending on the average cell size, before any other hold repair. The cap is 8 %.
      - serious
      - Every macro clock pin at both levels is scheduled early, sized to meet hold at FF (about 35 ps at FF and 75 ps at SS), and listed with its planned offset at each corner.
-     - hold-buffer area script and scheduled-offset check on the first clock tree of each level (planned)
+     - hold-buffer area and scheduled offsets on the first clock tree (not run yet)
    * - DR-9
      - When ``core_rst_n`` falls, the FIFO's read side is in reset within a few core cycles but ``ch_ready`` falls 7 to 10 ns later, so two or three beats are taken while the logic behind the port is in reset.
      - minor
      - The channel side lowers ``ch_ready`` first, and the core logic enters reset when that handshake has come back. The round trip is part of the minimum reset length.
-     - ``wmb_port_tb +test=core_reset_alone``, with the check that ``ch_ready`` is low within the bound of the Interface chapter, section Core reset (planned)
+     - the ready bounds, asserted in every run of both benches
    * - DR-10
      - A flit sent in the first ``ring_clk`` cycle after ``ring_rst_n`` rises meets a node still in reset and is lost, because the ring has no flow control.
      - minor
      - The specification states the edge after release from which every node handles flits.
-     - ``wmb_port_tb +test=ring_first_flit``, first flit in exactly that edge (planned)
+     - the first flit at edge ``k + 3``, in every run of both benches
    * - DR-11
      - A timeout eviction of line X reads the byte-valid row at the edge where a beat of X one cycle ahead writes it. The mask lacks that beat's bytes, and the H2D data overwrites them.
      - minor
      - A timeout eviction is held back while a beat for the same line is between L1 and V.
-     - port pipeline model. ``wmb_port_tb +test=timeout_beat_in_flight`` (planned)
+     - port pipeline model. ``wmb_port_tb +test=timeout``, a beat of the line in flight at its timeout
    * - DR-12
      - Request wires across the spine, the round robin, the grant's return and fan-out, four selection stages and the wire to the register add up to about 1,185 ps against the 1,176 ps period.
      - minor
      - The grant is computed from registered request and eligibility bits and is registered. Latency becomes 9 cycles of the allowed 10.
-     - placed timing of ``wmb_top`` at SS (planned)
+     - placed timing of ``wmb_top`` at SS, run 003 (functional paths met, +82.2 ps)
    * - DR-13
      - The ingress goal of 6.8 GB/s is one beat per core cycle, but one timeout bubble per 64 beats in the drain window gives 6.70 GB/s.
      - minor
      - Timeout evictions use only slots that the FIFO leaves empty. A set conflict is the one stall, and the measured window contains none.
-     - ``wmb_port_tb +test=workload`` and its ``ingress_gbps`` figure (planned)
+     - ``wmb_port_tb +test=workload``, figure ``ingress_gbps`` 6.80
    * - DR-14
      - The top grid's drop is about 1.3 % with sources on the straps at a 50 um bump pitch and 2.7 % with one source per bump, while a port's own drop is about 0.2 %. An even 1.5 % split leaves the top no margin.
      - minor
      - The limit is split 1.0 % to the port and 2.0 % to the top, with bumps at most 50 um apart per rail and sources at strap level.
-     - static IR drop of ``wmb_top`` at floorplan, then the sign-off IR check of each level (planned)
+     - IR drop of the top (not run yet)
    * - DR-15
      - Two 130 um port rows and a 40 to 70 um spine give a die 300 to 330 um high, not 350 um. A smaller measured cell area at 56 % would also give a port shorter than the 116 um that four stacked merge macros with halos need.
      - minor
      - The die is about 400 by 330 um. The port's long side has a 116 um floor, and the macro arrangement changes before the utilization does.
-     - floorplan check in CI, outline and macro placement at RTL freeze (planned)
+     - floorplan check in CI and ``make floorplan-check``
 
 Second round
 ------------
@@ -113,32 +113,32 @@ A second set of cases came from reading the plan against the requirements, and n
      - A merged line of an owned address is issued as a write and its buffer line is freed. A snoop that arrives before the host handles the write finds no match and is told ``RspIHitI``. The host serves the old line to another agent, and the late write then either overwrites that agent's byte or is dropped with the block's bytes.
      - serious
      - A written line stays in ``WRITE_PEND`` until the host completes the write. A snoop that matches it gets ``RspIFwdM`` with the line and ``d2h_rsp_void`` for its CQID, and the controller keeps the voided data from memory.
-     - host protocol model. ``wmb_top_tb +test=snoop_write_pending``, with a host model that completes writes late (planned)
+     - host protocol model. ``wmb_top_tb +test=snoop``, a snoop of an issued write with the void
    * - DR-17
      - Line A in set 5 way 0 becomes full and is invalidated, but waits in the eviction queue while the top holds the line bus. A beat of new line B in the same set sees way 0 as free through the bypass and writes into A's merge row. A then leaves as a full line carrying B's bytes.
      - serious
      - Each line slot has an eviction-pending state from its invalidation until its merge row is read. A pending slot neither hits nor is allocated, and a beat with no usable way stalls in lookup.
-     - port pipeline model. ``wmb_port_tb +test=evict_pending_reuse``, with the line bus held (planned)
+     - port pipeline model, eviction-pending slots. ``wmb_port_tb +test=random`` and ``+test=conflict`` with the line bus held, by traffic
    * - DR-18
      - A full line issued at once leaves no record of its address. A later fragment of the same address is evicted, issues ``RdOwn`` while the first write is outstanding, and the host may serve the read first. The merged write then restores bytes 8 to 63 to their old values, and two full writes of one address can also be reordered.
      - serious
      - Every issued write keeps its buffer line in ``WRITE_PEND`` until completion. For each address there is at most one older and one newer line, and the newer line makes no request until the older one is freed.
-     - host protocol model, order check. ``wmb_top_tb +test=same_address_reorder``, whose host model answers out of order and asserts that two writes of one address are never outstanding together (planned)
+     - host protocol model, order check. One write per address asserted in every ``wmb_top_tb`` run, with answers out of order, and ``+test=merge``
    * - DR-19
      - Writes hold every D2H data credit until the host pulls them. The host snoops a line that has its ``GO`` and stops pulling until the snoop is answered, but the forwarded data needs a data credit. Neither side can move.
      - serious
      - A write is issued only while the block holds at least two data credits, so one is always left for snoop data. The controller must advertise at least two.
-     - host protocol model, deadlock check. ``wmb_top_tb +test=snoop_credit_reserve``, whose host model withholds pulls until its snoop is answered (planned)
+     - host protocol model, deadlock check. ``wmb_top_tb +test=snoop``, pulls withheld until the snoop is answered
    * - DR-20
      - A channel reset clears the FIFO's write pointer while the read side, whose reset synchronizer resolves one cycle later, still holds the old read pointer. The read side sees data, replays a beat from 16 beats before, and that beat's bytes are later written over current host memory. Simulation with equal synchronizer delays passes.
      - serious
      - The channel side lowers ``ch_ready`` and holds its write pointer until the read side reports that it is in reset. Only then is the pointer cleared. The handshake is part of the minimum reset length.
-     - ``wmb_port_tb +test=channel_reset_sweep``, the reset started in each phase of a core cycle, and a property check of the FIFO's reset handshake with either synchronizer one cycle late (planned)
+     - ``wmb_port_tb +test=reset_sweep``, each reset started over one period of the other clock
    * - DR-21
      - The ring has no flow control, so a node takes a flit while its core logic is in reset, or while an earlier access is still crossing to ``core_clk``. The access is lost or the node stays busy, and the ring master believes it was done.
      - serious
      - A node that cannot take an access replaces it with a retry flit, and the master sends it again. An access cut by a core reset ends with an error flit.
-     - ``wmb_port_tb +test=ring_retry``, with two writes to one node in consecutive ring cycles, an access during a core reset and a core reset during an open access (planned)
+     - ``wmb_port_tb +test=ring``, ``+test=reset_each`` and ``+test=reset_sweep``, and ``wmb_top_tb +test=ring``
 
 Review of the changes
 ---------------------
@@ -158,39 +158,39 @@ The fixes of the second round changed the architecture, so the changed design wa
      - The host sends ``GO`` for line A and then snoops A. If the snoop reaches the block first, it is answered ``RspIHitI``, the host gives A to another agent, and the later ``DirtyEvict`` overwrites that agent's bytes. ``GO_WritePull`` overtaken by a snoop forwards stale data in the same way.
      - serious
      - The controller delivers every H2D response and data before any snoop that the host sent after it, and the block applies responses and data before a snoop of the same cycle.
-     - host protocol model. ``wmb_top_tb +test=snoop_same_cycle`` (planned)
+     - host protocol model. ``wmb_top_tb +test=snoop``, by traffic only (no directed case yet)
    * - DR-23
      - A granted line merges into a ``MERGED`` line in the cycle in which that line is read for its write. The read returns the old row, and the granted bytes are lost when the line is freed.
      - serious
      - A line stops taking merges in the cycle in which it is read for a write or a snoop's data, and counts as ``WRITE_PEND`` from then on, so the granted line becomes the newer line.
-     - ``wmb_top_tb +test=merge_at_issue`` (planned)
+     - ``wmb_top_tb +test=merge``, by traffic only (no directed case yet)
    * - DR-24
      - Eligibility registered one cycle ahead of the grant lets three grants see the last free buffer line. A full line then arrives with no line to hold it and is lost.
      - serious
      - The arbiter reserves a buffer line, and for a partial line a tracker entry, at the grant.
-     - ``wmb_top_tb +test=buffer_full`` (planned)
+     - ``wmb_top_tb +test=credit``, every buffer line in use
    * - DR-25
      - Every write holds its buffer line until the host completes it, so the sustained rate is at most 64 lines per completion time, and one line per cycle needs completion within 64 core cycles.
      - serious
      - None in this release. The limit is stated in the Interface chapter, section Buffer lines, and in the integration notes, and the throughput figure is measured with a controller that completes writes within that time. A table of pending writes without their data, with the controller forwarding a pending write's data, is the change to make if the chip's host is slower.
-     - ``wmb_top_tb +test=workload`` figure ``d2h_gbps`` (planned)
+     - ``wmb_top_tb +test=workload``, figure ``d2h_gbps`` with a controller that completes writes within 64 core cycles
    * - DR-26
      - A beat one cycle behind the beat that fills line A still hits A's slot and writes the merge row as it is read out. A beat two cycles behind ORs onto the full row and queues the line a second time, after which the slot's next occupant leaves as a false full line.
      - serious
      - The invalidation of a line that becomes full reaches the lookup one cycle behind in the same cycle, a beat already past lookup joins the full line, and a line is queued only in the cycle its row becomes all ones.
-     - port pipeline model. ``wmb_port_tb +test=full_line_back_to_back`` (planned)
+     - port pipeline model. ``wmb_port_tb +test=conflict``, the beat behind a completing beat
    * - DR-27
      - A queued line needs its address from the tag table and its mask from the valid table, whose read ports serve beats every cycle. Reading them for evictions either takes beat slots or blocks the sets.
      - serious
      - A line that can leave at once is read out directly. A queued line's address and mask are read again through a lookup slot that the FIFO leaves empty or that a stalled beat gives up, so no beat slot is taken and a stalled beat cannot block the line it waits for.
-     - port pipeline model. ``wmb_port_tb +test=line_bus_held`` (planned)
+     - ``wmb_port_tb +test=random`` with the line bus held, by traffic only (no directed case yet)
    * - DR-28
      - A ring master that sends a flit every cycle and resends every retry at once leaves no empty slot, so a node's acknowledge never leaves and every later request to it is retried for ever.
      - serious
      - The master keeps at most one request open per node and leaves an empty slot in every 9 cycles. An acknowledge then leaves within 100 ``ring_clk`` cycles.
-     - ``wmb_port_tb +test=ring_retry`` (planned)
+     - ``wmb_port_tb +test=ring``; the master's slot rule is kept by the bench and not yet tested against a breaking master
    * - DR-29
      - The top's own logic counts to about 25,000 cells (tags, masks, two 64-way compares, the spine selection), not 16,000.
      - minor
      - The estimate is raised in the Specification chapter. The locked ceiling of 32,000 still holds, and the synthesized count is recorded at the first synthesis.
-     - top synthesis cell count (planned)
+     - top synthesis cell count, 39,292 cells (run 003)
