@@ -272,28 +272,28 @@ Inside a port, beats flow from the outer edge to the inner edge. The FIFO and al
 Port outline
 ~~~~~~~~~~~~
 
-Utilization is the standard-cell area divided by the core area outside the macros and their halos. Every macro has a halo of 0.5 um on each edge. The outline is fixed at RTL freeze from the measured cell area. The figures below use a planning average of 0.2 um² per cell, which synthesis will replace.
+Utilization is the area of the standard cells, taps and macros divided by the core area, as the sign-off placement check counts it. The floorplan sizes the core from the synthesized netlist, counting each flip-flop at the size of its scan twin, so that the core is at 56 % before placement, and the long side is kept at or above its floor. The outline is fixed at RTL freeze from the measured area. Until then it follows the netlist.
 
-.. list-table::
+.. list-table:: Port outline at FIFO_DEPTH 16 (run 002)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Area
-   * - standard cells, 22,000 at 0.2 um²
-     - 4,400 um²
-   * - their core area at 56 % utilization
-     - 7,860 um²
-   * - nine 64x64 macros with halos (9.36 by 29.0 um each)
-     - 2,443 um²
-   * - two 32x46 macros with halos (7.08 by 17.8 um each)
-     - 252 um²
-   * - port outline
-     - 10,555 um²
+   * - standard cells, 17,221 with scan twins counted
+     - 3,110 um²
+   * - taps
+     - 46 um²
+   * - nine 64x64 and two 32x46 macros
+     - 2,311 um²
+   * - core at 56 %
+     - 78.2 by 125.3 um (9,796 um²)
+   * - die, with a 1.08 um margin on each side
+     - 80.4 by 127.4 um
 
-At 1:1.6 this gives about 81 by 130 um. The two merge columns take 2 × 9.36 = 18.7 um of the short side, which leaves about 62 um for the logic between them.
+Placement and repair raise the cells to 3,318 um² and the utilization to 57.5 %. The port's cell count is about a fifth below the plan's estimate of 22,000, so the outline is about 7 % smaller than the plan's 80 by 130 um.
 
-The long side must be at least 116 um, because four 28 um macros with their halos are stacked along it (4 × 29.0 um). At 1:1.6 that floor is reached at an outline of 8,410 um², which at 56 % holds 3,200 um² of cells. If synthesis gives less cell area than that, you change the macro arrangement, not the utilization.
+The long side must be at least 116 um, because four 28 um merge macros with their 2 um keep-outs are stacked along it. The outline above has 125.3 um of core height. If a later netlist gives less cell area, the macro arrangement changes, not the utilization. The two merge columns take about 17 um of the short side, which leaves about 61 um for the logic between them.
 
 Die and spine
 ~~~~~~~~~~~~~
