@@ -134,6 +134,7 @@ module wmb_tracker (
     reg  [63:0]   line_go;
     reg  [63:0]   line_data;
     reg  [63:0]   line_blocked;
+    reg  [63:0]   line_voided;
     wire [383:0]  older_flat;
 
     // Share the tag compare with snoops when no line is in the compare stage
@@ -177,6 +178,9 @@ module wmb_tracker (
     reg  [5:0]  update_line;
     reg  [63:0] update_mask;
 
+    // Lines with a mask update or full check in flight
+    reg  [63:0] mask_update_lines;
+
     // Full check stage
     reg         check_valid;
     reg  [5:0]  check_line;
@@ -217,14 +221,20 @@ module wmb_tracker (
 
     // Snoop decision inputs
     // A response queued ahead of the snoop is applied first, so the snoop waits while one is
-    // presented.
+    // presented. A write that an earlier snoop has voided is no longer owned and is not
+    // forwarded again.
     wire        snoop_ready = snoop_valid & snoop_fresh & ~rsp_valid;
-    wire [63:0] snoop_forward_lines = snoop_match & (is_merged | is_write_pend);
+    wire [63:0] snoop_pend_lines = snoop_match & is_write_pend & ~line_voided;
+    wire [63:0] snoop_forward_lines = (snoop_match & is_merged) | snoop_pend_lines;
     wire        snoop_hit_merged = |(snoop_match & is_merged);
-    wire        snoop_hit_pend = |(snoop_match & is_write_pend);
+    wire        snoop_hit_pend = |snoop_pend_lines;
     wire        snoop_hit_go = |(snoop_match & is_own_wait & line_go);
     wire        snoop_forward = snoop_hit_merged | snoop_hit_pend;
-    wire        snoop_wants_read = snoop_ready & snoop_forward;
+
+    // Hold buffered writes while a compared snoop has a line to forward
+    // Leave out the wait for a response ahead, so that a MERGED line that a held snoop has
+    // matched never issues its DirtyEvict. The snoop also takes the read port when it commits.
+    wire        snoop_wants_read = snoop_valid & snoop_fresh & snoop_forward;
     wire        compare_line_hit = compare_key == line_addr;
 
     // Compare the snoop with the line one stage early
@@ -247,8 +257,7 @@ module wmb_tracker (
     wire        queue_blocked = |(queue_onehot & line_blocked);
     // Hold a RdOwn while a mask update of its line is in flight, so that a line made full by a
     // merge turns PARKED before it can ask for ownership.
-    wire        queue_hazard = (update_valid & (update_line == queue_line)) |
-                               (check_valid & (check_line == queue_line));
+    wire        queue_hazard = |(queue_onehot & mask_update_lines);
     wire        queue_open = queue_valid & ~queue_blocked;
 
     wire        issue_merged = merged_ready & write_credit & ~snoop_wants_read;
@@ -295,6 +304,7 @@ module wmb_tracker (
                                (~snoop_forward | (data_credits != 8'd0));
     wire [5:0]  snoop_line = encode64(snoop_forward_lines);
     wire [63:0] snoop_free_lines = (snoop_commit & snoop_hit_merged) ? (snoop_match & is_merged) : 64'd0;
+    wire [63:0] snoop_void_lines = snoop_commit ? snoop_pend_lines : 64'd0;
 
     assign snoop_pop = snoop_commit;
 
@@ -386,11 +396,13 @@ module wmb_tracker (
             line_go <= 64'd0;
             line_data <= 64'd0;
             line_blocked <= 64'd0;
+            line_voided <= 64'd0;
         end else begin
             state_flat <= state_next;
             line_go <= (line_go | rsp_go_lines) & ~allocate_lines;
             line_data <= (line_data | h2d_take_lines) & ~allocate_lines;
             line_blocked <= blocked_next;
+            line_voided <= (line_voided | snoop_void_lines) & ~rsp_free_lines;
         end
     end
 
@@ -509,6 +521,21 @@ module wmb_tracker (
         check_entry <= update_entry;
     end
 
+    // Track lines in the update and check stages
+    // Keep them one-hot beside the line numbers, so that the RdOwn hazard is a plain AND with the
+    // queue head instead of two compares on widely loaded registers.
+    wire [63:0] write_onehot = any_merge ? merge_hit : free_line_onehot;
+    wire [63:0] update_onehot = 64'd1 << update_line;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            mask_update_lines <= 64'd0;
+        end else begin
+            mask_update_lines <= (line_valid ? write_onehot : 64'd0) |
+                                 ((update_valid & |update_entry) ? update_onehot : 64'd0);
+        end
+    end
+
     // Request queue in grant order
     wire [383:0] queue_store;
     reg  [5:0]   queue_write;
@@ -589,7 +616,7 @@ module wmb_tracker (
             merged_valid <= 1'b0;
             merged_onehot <= 64'd0;
         end else begin
-            merged_valid <= |merged_next;
+            merged_valid <= |is_merged;
             merged_onehot <= merged_next;
         end
     end
