@@ -29,7 +29,7 @@ step() {
 
 # Check the sources of both levels
 step port-function signoff run signoff/wmb_port.toml -j "$threads" --only lock,design,bench,mutants --out "$out/port-function"
-step top-function signoff run signoff/wmb_top.toml -j "$threads" --only lock,design,bench --out "$out/top-function"
+step top-function signoff run signoff/wmb_top.toml -j "$((threads * 2))" --only lock,design,bench,mutants --out "$out/top-function"
 
 # Place the port
 step port-global-place make global-place-port THREADS="$threads"
