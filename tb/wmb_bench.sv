@@ -223,6 +223,7 @@ package wmb_bench;
     bit hold_pulls;
     bit hold_request_credits;
     bit hold_data_credits;
+    bit hold_response_credits;
     bit hold_go_of[bit [45:0]];
     bit hold_data_of[bit [45:0]];
     bit hold_pull_of[bit [45:0]];
@@ -360,7 +361,8 @@ package wmb_bench;
         drive_request_credit = take_due(request_due, now);
       if (!hold_data_credits)
         drive_data_credit = take_due(data_due, now);
-      drive_response_credit = take_due(response_due, now);
+      if (!hold_response_credits)
+        drive_response_credit = take_due(response_due, now);
 
       // Pick one response and one data line among those due
       foreach (by_cqid[cqid]) begin
@@ -509,6 +511,9 @@ package wmb_bench;
           fail($sformatf("DirtyEvict of %h before its GO and data", addr));
         if (request.given_up)
           fail($sformatf("DirtyEvict of %h after a snoop took the line", addr));
+        foreach (snoops[uqid])
+          if (snoops[uqid].owned == request && !snoops[uqid].answered && request.data_edge > snoops[uqid].cycle)
+            fail($sformatf("DirtyEvict of %h while a snoop that met it before its data waits for it", addr));
         if (write_of.exists(addr))
           fail($sformatf("two writes of %h outstanding", addr));
         rdown_of.delete(addr);

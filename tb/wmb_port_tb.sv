@@ -123,6 +123,7 @@ module wmb_port_tb;
   int unsigned seed;
   wmb_random random;
   wmb_random ready_random;
+  wmb_random traffic_random;
   wmb_byte_source bytes;
   wmb_channel_feed feed;
   wmb_line_checker line_model;
@@ -146,6 +147,11 @@ module wmb_port_tb;
   bit timeout_check;
   int unsigned timeout_value;
   localparam int unsigned TIMEOUT_SLACK = 40;
+
+  // Address whose partial lines must each have idled for TIMEOUT
+  bit watch_on;
+  bit [45:0] watch_addr;
+  int watch_lines;
 
   // Set discovery
   bit [45:0] parent[bit [45:0]];
@@ -224,6 +230,13 @@ module wmb_port_tb;
     log_last_beat.push_back(line_model.last_line_beat);
     if (!line_kind)
       evicted.push_back(line_addr);
+    if (watch_on && !line_kind && line_addr == watch_addr) begin
+      longint idle;
+      idle = core_cycle - line_model.last_line_beat_cycle;
+      watch_lines++;
+      if (idle < timeout_value)
+        fail($sformatf("line %h left %0d cycles after its last beat, TIMEOUT is %0d", line_addr, idle, timeout_value));
+    end
     if (timeout_check && !line_kind) begin
       longint idle;
       int unsigned limit;
@@ -371,10 +384,15 @@ module wmb_port_tb;
   endtask
 
   // Beat generators
-  function automatic bit [45:0] fresh_address();
+  //
+  // The background traffic of the reset runs draws from its own random
+  // stream, because it wakes at the same channel edges as the main thread.
+  function automatic bit [45:0] fresh_address(wmb_random source = null);
     bit [45:0] addr;
     bit [63:0] high;
-    high = random.next();
+    if (source == null)
+      source = random;
+    high = source.next();
     addr = {high[45:20], next_address[19:0]};
     next_address++;
     return addr;
@@ -390,27 +408,30 @@ module wmb_port_tb;
   endfunction
 
   // Cut a line into unaligned fragments in random order
-  function automatic void line_fragments(bit [45:0] addr, int drop_percent, int rewrite_percent, ref wmb_beat out[$]);
+  function automatic void line_fragments(bit [45:0] addr, int drop_percent, int rewrite_percent, ref wmb_beat out[$],
+                                         input wmb_random source = null);
     int first;
     wmb_beat pieces[$];
+    if (source == null)
+      source = random;
     first = 0;
     while (first < 64) begin
       int count;
       int shift;
-      count = random.range(1, 8);
+      count = source.range(1, 8);
       if (first + count > 64)
         count = 64 - first;
-      shift = random.below((first < 8 - count ? first : 8 - count) + 1);
-      if (!random.chance(drop_percent))
+      shift = source.below((first < 8 - count ? first : 8 - count) + 1);
+      if (!source.chance(drop_percent))
         pieces.push_back(bytes.fragment(addr, first, count, shift));
-      if (random.chance(rewrite_percent))
+      if (source.chance(rewrite_percent))
         pieces.push_back(bytes.fragment(addr, first, count, 0));
       first += count;
     end
     for (int i = pieces.size() - 1; i > 0; i--) begin
       int j;
       wmb_beat swap;
-      j = random.below(i + 1);
+      j = source.below(i + 1);
       swap = pieces[i];
       pieces[i] = pieces[j];
       pieces[j] = swap;
@@ -420,10 +441,13 @@ module wmb_port_tb;
   endfunction
 
   // Interleave the fragments of several lines
-  task automatic push_traffic(int lines, int window, int partial_percent, int reuse_percent);
+  task automatic push_traffic(int lines, int window, int partial_percent, int reuse_percent,
+                             input wmb_random source = null);
     wmb_address_queue active[$];
     bit [45:0] recent[$];
     int started;
+    if (source == null)
+      source = random;
     started = 0;
     while (started < lines || active.size() > 0) begin
       while (started < lines && active.size() < window) begin
@@ -431,11 +455,11 @@ module wmb_port_tb;
         bit [45:0] addr;
         wmb_beat pieces[$];
         entry = new();
-        if (recent.size() > 0 && random.chance(reuse_percent))
-          addr = recent[random.below(recent.size())];
+        if (recent.size() > 0 && source.chance(reuse_percent))
+          addr = recent[source.below(recent.size())];
         else
-          addr = fresh_address();
-        line_fragments(addr, random.chance(partial_percent) ? 20 : 0, 5, pieces);
+          addr = fresh_address(source);
+        line_fragments(addr, source.chance(partial_percent) ? 20 : 0, 5, pieces, source);
         entry.beats = pieces;
         if (entry.beats.size() > 0)
           active.push_back(entry);
@@ -446,7 +470,7 @@ module wmb_port_tb;
       end
       if (active.size() > 0) begin
         int pick;
-        pick = random.below(active.size());
+        pick = source.below(active.size());
         feed.push(active[pick].beats.pop_front());
         if (active[pick].beats.size() == 0)
           active.delete(pick);
@@ -463,7 +487,7 @@ module wmb_port_tb;
       begin
         while (traffic_on) begin
           if (feed.waiting.size() < 16)
-            push_traffic(4, 4, 30, 10);
+            push_traffic(4, 4, 30, 10, traffic_random);
           else
             @(posedge ch_clk);
         end
@@ -589,8 +613,14 @@ module wmb_port_tb;
   // core clock, so the FIFO stays full and every core cycle can take a
   // beat. Full lines cycle through sets found by discovery, so no set
   // conflict can occur, and any partial line in the window fails the run.
+  // One partial line is left to expire in the middle of the stream. Its
+  // timeout may only use a slot that the FIFO leaves empty, so it must wait
+  // for the end of the stream and cost the window no beat.
   task automatic measure_ingress();
     bit [45:0] staged[$];
+    int staged_group[$];
+    bit [45:0] idle_line;
+    longint stream_end;
     int unsigned first_id;
     int full_cycles;
     longint first_cycle;
@@ -601,15 +631,34 @@ module wmb_port_tb;
     int lines;
     real rate;
     foreach (set_groups[g])
-      if (set_groups[g].size() >= 2 && staged.size() < 28)
+      if (set_groups[g].size() >= 2 && staged.size() < 28) begin
         staged.push_back(set_groups[g][0]);
+        staged_group.push_back(g);
+      end
     if (staged.size() < 12) begin
       fail($sformatf("only %0d sets found, ingress not measured", staged.size()));
       return;
     end
+
+    // Pick the idle line from a set that the stream leaves alone, if any
+    idle_line = set_groups[staged_group[0]][1];
+    foreach (set_groups[g]) begin
+      bit used;
+      used = 0;
+      foreach (staged_group[i])
+        if (staged_group[i] == g)
+          used = 1;
+      if (!used)
+        idle_line = set_groups[g][0];
+    end
+
+    // Start the idle line's timer just before the stream
     note($sformatf("ingress measurement over %0d sets with the channel at 1 GHz", staged.size()));
-    ring_write(8'h00, 32'd0);
+    ring_write(8'h04, 32'd500);
+    ring_write(8'h00, 32'd1);
     ready_mode = 1;
+    feed.push(bytes.fragment(idle_line, 20, 3, 0));
+    wait_taken();
     log_cycle.delete();
     log_addr.delete();
     log_full.delete();
@@ -626,9 +675,27 @@ module wmb_port_tb;
       if (ch_ready === 1'b0)
         full_cycles++;
     end
+    stream_end = core_cycle;
     @(negedge ch_clk);
     ch_half_period = 1.25;
     wait_core(200);
+
+    // Check that the idle line waited for the stream
+    begin
+      int found;
+      found = 0;
+      foreach (log_addr[i])
+        if (log_addr[i] == idle_line && !log_full[i]) begin
+          found++;
+          if (log_cycle[i] <= stream_end)
+            fail($sformatf("line %h timed out %0d cycles before the stream ended, in a beat's slot",
+                           idle_line, stream_end - log_cycle[i]));
+          else
+            note($sformatf("idle line left %0d cycles after the stream's last beat", log_cycle[i] - stream_end));
+        end
+      if (found != 1)
+        fail($sformatf("the idle line left %0d times, expected once", found));
+    end
 
     // Time the lines between the first and last eighth of the stream
     in_window = 0;
@@ -656,6 +723,8 @@ module wmb_port_tb;
     end
     rate = real'(last_beat - first_beat) / real'(last_cycle - first_cycle);
     note($sformatf("%0d beats taken in %0d core cycles", last_beat - first_beat, last_cycle - first_cycle));
+    if (last_beat - first_beat < last_cycle - first_cycle)
+      fail("the port took fewer beats than core cycles while the FIFO was full");
     $display("FIGURE ingress_gbps %0.2f", rate * 8.0 * 0.85);
     ring_write(8'h04, 32'd64);
     ring_write(8'h00, 32'd1);
@@ -767,6 +836,7 @@ module wmb_port_tb;
   task automatic test_conflict();
     int conflict;
     int second;
+    int spare_set;
     bit [45:0] first_way;
     bit [45:0] second_way;
     bit [45:0] third;
@@ -854,6 +924,117 @@ module wmb_port_tb;
         wait_core(40);
       end
     end
+
+    // Empty every set before the cases below
+    ring_write(8'h04, 32'd8);
+    ring_write(8'h00, 32'd1);
+    wait_lines_out(4000);
+    ring_write(8'h00, 32'd0);
+
+    // Pick a third set with three members
+    spare_set = -1;
+    foreach (set_groups[g])
+      if (spare_set < 0 && set_groups[g].size() >= 3 && g != conflict && g != second)
+        spare_set = g;
+    if (spare_set < 0) begin
+      fail("no third set with three members was found");
+      return;
+    end
+
+    // The stalled beat's address was the last owner of the way that the
+    // beat ahead of it allocates, so tag data kept from before that insert
+    // would make it hit there once the insert has left the bypass. The held
+    // line bus keeps the stall going, and the eviction queue behind it holds
+    // a full line of every other set.
+    note("a beat held in lookup after an insert has left the bypass");
+    begin
+      bit [45:0] older;
+      bit [45:0] stale;
+      bit [45:0] newer;
+      bit [31:0] stalls_before;
+      bit [31:0] stalls_after;
+      int queued;
+      older = set_groups[spare_set][0];
+      stale = set_groups[spare_set][1];
+      newer = set_groups[spare_set][2];
+
+      // Put the older line in one way and pass the stale line through the other
+      ready_mode = 1;
+      feed.push(bytes.fragment(older, 0, 8, 0));
+      wait_taken();
+      wait_core(20);
+      push_full_line(stale);
+      wait_taken();
+      wait_core(40);
+
+      // Hold the line bus and queue a full line of every other set
+      ready_mode = 0;
+      queued = 0;
+      foreach (set_groups[g])
+        if (g != spare_set && g != conflict && g != second) begin
+          push_full_line(set_groups[g][0]);
+          queued++;
+        end
+      wait_taken();
+      wait_core(40);
+      ring_read(8'h18, stalls_before);
+
+      // Complete the older line, then insert the newer one and stall the stale one
+      @(negedge ch_clk);
+      ch_half_period = 0.5;
+      for (int lane = 1; lane < 8; lane++)
+        push_aligned(older, lane);
+      feed.push(bytes.fragment(newer, 8, 4, 0));
+      feed.push(bytes.fragment(stale, 16, 4, 2));
+      wait_taken();
+      @(negedge ch_clk);
+      ch_half_period = 1.25;
+      wait_core(80);
+      // Check that the stale beat waited behind the held bus
+      ring_read(8'h18, stalls_after);
+      note($sformatf("%0d full lines queued behind the held bus, CONFLICTS rose by %0d", queued, stalls_after - stalls_before));
+      if (stalls_after - stalls_before < 60)
+        fail($sformatf("the stale beat stalled for %0d cycles behind the held bus", stalls_after - stalls_before));
+
+      // Release the bus and let every line leave
+      ready_mode = 1;
+      wait_core(300);
+      ring_write(8'h00, 32'd1);
+      wait_lines_out(4000);
+    end
+
+    // Sweep a burst of conflicting beats across the expiry of its set's older
+    // line. The burst at 1 GHz keeps the FIFO busy, so depending on the delay
+    // the expired line's timeout waits for an empty slot while the burst picks
+    // that line as its victim and refills the way, or the burst refills the
+    // way just after the timeout has evicted it. The refilled line must keep
+    // its own idle time.
+    note("timeouts meeting a victim choice and a refill");
+
+    // Watch every partial line of the refilling address
+    ring_write(8'h04, 32'd24);
+    timeout_value = 24;
+    watch_addr = set_groups[spare_set][2];
+    watch_lines = 0;
+    watch_on = 1;
+    // Sweep the burst over the older line's expiry
+    for (int delay = 0; delay < 64; delay++) begin
+      feed.push(bytes.fragment(set_groups[spare_set][0], 0, 4, 0));
+      feed.push(bytes.fragment(set_groups[spare_set][1], 8, 4, 0));
+      wait_taken();
+      repeat (delay) @(posedge ch_clk);
+      @(negedge ch_clk);
+      ch_half_period = 0.5;
+      for (int beat = 0; beat < 12; beat++)
+        feed.push(bytes.fragment(watch_addr, 4 * beat, 4, 0));
+      wait_taken();
+      @(negedge ch_clk);
+      ch_half_period = 1.25;
+      wait_lines_out(800);
+    end
+    watch_on = 0;
+    note($sformatf("%0d refilled lines timed out", watch_lines));
+    ring_write(8'h00, 32'd0);
 
     note("every line of two sets in traffic");
     ring_write(8'h04, 32'd40);
@@ -1266,6 +1447,7 @@ module wmb_port_tb;
     trace = $test$plusargs("trace");
     random = new(64'(seed));
     ready_random = new(64'(seed) + 64'd17);
+    traffic_random = new(64'(seed) * 64'd23 + 64'd7);
     bytes = new(64'(seed) * 64'd31 + 64'd5);
     line_model = new("port");
     registers = new();
@@ -1281,6 +1463,8 @@ module wmb_port_tb;
     traffic_on = 0;
     timeout_check = 0;
     timeout_value = 0;
+    watch_on = 0;
+    watch_lines = 0;
     ready_mode = 0;
     ready_percent = 100;
     next_group = 0;

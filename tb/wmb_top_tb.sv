@@ -181,6 +181,8 @@ module wmb_top_tb;
   string test_name;
   int unsigned seed;
   wmb_random random;
+  wmb_random channel_random[8];
+  wmb_random snoop_random;
   wmb_byte_source bytes;
   wmb_host_memory memory;
   wmb_expected_memory expected;
@@ -192,7 +194,7 @@ module wmb_top_tb;
   bit traffic_on;
   bit snoops_on;
   int snoop_percent;
-  bit [45:0] next_address;
+  bit [19:0] next_serial[8];
   int next_group;
   int running;
 
@@ -232,8 +234,12 @@ module wmb_top_tb;
     ring_cycle <= ring_cycle + 1;
 
   // Drive the controller's side of the link
+  //
+  // Snoop targets are picked here, after the monitor has sampled the edge,
+  // so that the choice never depends on which process runs first at it.
   always @(negedge core_clk) begin
     if (host != null) begin
+      pick_snoop();
       host.drive(core_cycle);
       d2h_req_credit <= host.drive_request_credit;
       d2h_data_credit <= host.drive_data_credit;
@@ -424,12 +430,16 @@ module wmb_top_tb;
   endtask
 
   // Traffic helpers
+  //
+  // Every channel draws from its own random stream, because the channel
+  // threads wake at the same clock edge in an order that each simulator
+  // chooses for itself.
   function automatic bit [45:0] fresh_address(int channel);
     bit [63:0] high;
     bit [45:0] addr;
-    high = random.next();
-    addr = {3'(channel), high[42:20], next_address[19:0]};
-    next_address++;
+    high = channel_random[channel].next();
+    addr = {3'(channel), high[42:20], next_serial[channel]};
+    next_serial[channel]++;
     return addr;
   endfunction
 
@@ -450,11 +460,12 @@ module wmb_top_tb;
         bit [45:0] addr;
         wmb_beat pieces[$];
         entry = new();
-        if (recent.size() > 0 && random.chance(reuse_percent))
-          addr = recent[random.below(recent.size())];
+        if (recent.size() > 0 && channel_random[channel].chance(reuse_percent))
+          addr = recent[channel_random[channel].below(recent.size())];
         else
           addr = fresh_address(channel);
-        cut_line(random, bytes, addr, FULL_MASK, random.chance(partial_percent) ? 25 : 0, pieces);
+        cut_line(channel_random[channel], bytes, addr, FULL_MASK,
+                 channel_random[channel].chance(partial_percent) ? 25 : 0, pieces);
         entry.beats = pieces;
         if (entry.beats.size() > 0)
           active.push_back(entry);
@@ -465,7 +476,7 @@ module wmb_top_tb;
       end
       if (active.size() > 0) begin
         int pick;
-        pick = random.below(active.size());
+        pick = channel_random[channel].below(active.size());
         feeds[channel].push(active[pick].beats.pop_front());
         if (active[pick].beats.size() == 0)
           active.delete(pick);
@@ -512,17 +523,17 @@ module wmb_top_tb;
   endtask
 
   // Snoop addresses that the block is likely to hold
-  always @(posedge core_clk) begin
-    if (snoops_on && host != null && host.link_up && host.snoop_queue.size() == 0 && random.chance(snoop_percent)) begin
+  function automatic void pick_snoop();
+    if (snoops_on && host.link_up && host.snoop_queue.size() == 0 && snoop_random.chance(snoop_percent)) begin
       bit [45:0] choices[$];
       foreach (host.by_cqid[cqid])
         choices.push_back(host.by_cqid[cqid].addr);
       if (host.rdown_addrs.size() > 0)
         choices.push_back(host.rdown_addrs[host.rdown_addrs.size() - 1]);
       if (choices.size() > 0)
-        host.snoop_queue.push_back(choices[random.below(choices.size())]);
+        host.snoop_queue.push_back(choices[snoop_random.below(choices.size())]);
     end
-  end
+  endfunction
 
   // Wait until every beat has left the block and the host is idle
   task automatic wait_quiet(int limit = 300000);
@@ -569,6 +580,7 @@ module wmb_top_tb;
     host.hold_pulls = 0;
     host.hold_request_credits = 0;
     host.hold_data_credits = 0;
+    host.hold_response_credits = 0;
     host.hold_go_of.delete();
     host.hold_data_of.delete();
     host.hold_pull_of.delete();
@@ -833,13 +845,13 @@ module wmb_top_tb;
             bit [45:0] addr;
             bit [63:0] owned;
             wmb_beat pieces[$];
-            addr = {3'd7, 43'h1234} + 46'(random.below(6));
+            addr = {3'd7, 43'h1234} + 46'(channel_random[channel].below(6));
             for (int b = 0; b < 64; b++)
               owned[b] = (b % 8) == channel;
-            cut_line(random, bytes, addr, owned, 10, pieces);
+            cut_line(channel_random[channel], bytes, addr, owned, 10, pieces);
             foreach (pieces[i])
               feeds[channel].push(pieces[i]);
-            repeat (random.range(40, 400)) @(posedge core_clk);
+            repeat (channel_random[channel].range(40, 400)) @(posedge core_clk);
           end
           running--;
         end
@@ -884,6 +896,52 @@ module wmb_top_tb;
       if (host.snoops[uqid].addr == addr && host.snoops[uqid].answered)
         fail("snoop after GO was answered before the line's data");
     host.hold_data_of.delete();
+    wait_quiet();
+
+    // Hold the response credits back, so that the line merges with write
+    // credits free while the snoop that waits for it cannot be answered yet.
+    note("snoop between GO and data, with the response credit held back");
+    begin
+      bit [11:0] uqid;
+      int cycles;
+      addr = fresh_address(0);
+      host.hold_data_of[addr] = 1;
+      feeds[0].push(bytes.fragment(addr, 12, 8, 0));
+      wait_rdown(addr, 2000);
+      while (host.by_cqid[host.rdown_of[addr]].go_edge < 0)
+        wait_core(1);
+
+      // Use up the block's response credits on snoops of lines it does not hold
+      host.hold_response_credits = 1;
+      for (int i = 0; i < 8 && host.response_credits > 0; i++)
+        snoop_and_wait(fresh_address(1), 400, snoop);
+      if (host.response_credits > 0)
+        fail($sformatf("the block still holds %0d response credits", host.response_credits));
+
+      // Snoop the owned line, then let its data arrive
+      uqid = host.next_uqid;
+      host.snoop_queue.push_back(addr);
+      wait_core(10);
+      host.hold_data_of.delete();
+      wait_core(60);
+      if (host.write_of.exists(addr))
+        fail($sformatf("the merged line %h issued a write while a snoop waited for it", addr));
+      snoop = host.snoops.exists(uqid) ? host.snoops[uqid] : null;
+      host.hold_response_credits = 0;
+
+      // Expect the held snoop to take the line
+      cycles = 0;
+      while (snoop != null && !snoop.answered && cycles < 400) begin
+        wait_core(1);
+        cycles++;
+      end
+      if (snoop == null || !snoop.answered)
+        fail($sformatf("the held snoop of %h was not answered", addr));
+      else if (!snoop.forwarded)
+        fail($sformatf("the held snoop of %h was answered RspIHitI", addr));
+      else
+        note($sformatf("held snoop of %h answered RspIFwdM", addr));
+    end
     wait_quiet();
 
     // Take the RdOwn first, because requests leave in grant order and it
@@ -1069,18 +1127,18 @@ module wmb_top_tb;
             bit [63:0] owned;
             wmb_beat pieces[$];
             if (channel < 4) begin
-              addr = {3'd6, 43'h5000} + 46'(random.below(4));
+              addr = {3'd6, 43'h5000} + 46'(channel_random[channel].below(4));
               for (int b = 0; b < 64; b++)
                 owned[b] = (b % 4) == channel;
             end
             else begin
-              addr = {3'(channel), 43'h77} + 46'(random.below(3));
+              addr = {3'(channel), 43'h77} + 46'(channel_random[channel].below(3));
               owned = FULL_MASK;
             end
-            cut_line(random, bytes, addr, owned, 0, pieces);
+            cut_line(channel_random[channel], bytes, addr, owned, 0, pieces);
             foreach (pieces[i])
               feeds[channel].push(pieces[i]);
-            repeat (random.range(0, 80)) @(posedge core_clk);
+            repeat (channel_random[channel].range(0, 80)) @(posedge core_clk);
           end
           running--;
         end
@@ -1310,6 +1368,11 @@ module wmb_top_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     random = new(64'(seed));
+    snoop_random = new(64'(seed) * 64'd13 + 64'd3);
+    for (int c = 0; c < 8; c++) begin
+      channel_random[c] = new(64'(seed) * 64'd11 + 64'(c) + 64'd1);
+      next_serial[c] = 20'h200;
+    end
     bytes = new(64'(seed) * 64'd37 + 64'd11);
     memory = new(64'(seed) + 64'd99);
     expected = new(memory);
@@ -1329,7 +1392,6 @@ module wmb_top_tb;
     traffic_on = 0;
     snoops_on = 0;
     snoop_percent = 0;
-    next_address = 46'h200;
     next_group = 0;
     running = 0;
     core_reset_seen = 0;
