@@ -7,6 +7,11 @@ EQUIV := eqcheck
 OPENROAD := openroad
 STA := sta
 
+# Options of the tree builder that OpenROAD lacks
+# The skew bound keeps the builder from spending skew on timing, and without gate clones the
+# clock muxes and gates stay single, as the scheduled-skew list assumes.
+TREE_OPTIONS := -max_skew 40 -no_gate_clones
+
 # Versions, kept in every content stamp
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) -version 2>&1 | head -1)
 
