@@ -2,13 +2,14 @@
 
 export FLOW_HOME
 export THREADS
+export TREE_OPTIONS
 
 FLOW_COMMON := flow/common/kit_abstracts.tcl flow/common/kit_timing.tcl flow/common/checks.tcl \
 	flow/common/timing_setup.tcl flow/common/reports.tcl flow/common/run_stage.tcl
 PORT_SETTINGS := flow/port/settings.tcl
 TOP_SETTINGS := flow/top/settings.tcl
 
-.PHONY: place-port global-place-port views-port place-top global-place-top floorplan-check \
+.PHONY: place-port global-place-port views-port cts-port global-route-port route-port gds-port place-top global-place-top floorplan-check \
 	floorplan-check-fails floorplan-check-port floorplan-check-fails-port pictures
 
 # Run one stage: $(call layout_stage,LEVEL FOLDER,SCRIPT,SDC)
@@ -18,7 +19,7 @@ define layout_stage
 	@OUT_DIR=$(abspath $(1)) NETLIST=$(abspath $(1))/synth.v SDC=$(abspath $(3)) \
 		STAGE_SCRIPT=$(abspath $(2)) $(PNR) flow/common/run_stage.tcl < /dev/null \
 		> $(1)/$(basename $(notdir $(2))).log 2>&1; status=$$?; \
-		grep -E '^(check|floorplan|scan|timing|worst|area|views|power|stage)' $(1)/$(basename $(notdir $(2))).log; \
+		grep -E '^(check|floorplan|scan|timing|worst|area|views|power|stage|tree|scheduled offsets|cells|limits|route|finish)' $(1)/$(basename $(notdir $(2))).log; \
 		grep -E '^ +-?[0-9]+\.[0-9] +[0-9]+  ' $(1)/$(basename $(notdir $(2))).log | head -20; \
 		if [ $$status -ne 0 ]; then tail -15 $(1)/$(basename $(notdir $(2))).log; exit 1; fi
 endef
@@ -49,6 +50,62 @@ $(PORT_DIR)/4_place.stamp: FORCE $(PORT_DIR)/3_global_place.odb
 
 $(PORT_DIR)/4_place.odb: $(PORT_DIR)/4_place.stamp
 	$(call layout_stage,$(PORT_DIR),flow/port/place.tcl,$(PORT_SDC))
+
+# Port clock tree, routing and fill
+# These stages repair hold in the shift mode too, so they read its SDC beside the functional one.
+PORT_SHIFT_SDC := constraints/wmb_port.shift.sdc
+TREE_COMMON := flow/common/kit_corners.tcl flow/common/tree_reports.tcl flow/port/scheduled_skew.csv $(PORT_SHIFT_SDC)
+KLAYOUT ?= klayout
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+
+$(PORT_DIR)/5_cts.stamp: FORCE $(PORT_DIR)/4_place.odb
+	$(call content_stamp,$(PORT_DIR)/4_place.def $(PORT_SDC) $(PORT_SETTINGS) $(FLOW_COMMON) $(TREE_COMMON) tools/tools.mk flow/port/cts.tcl)
+
+$(PORT_DIR)/5_cts.odb: $(PORT_DIR)/5_cts.stamp
+	$(call layout_stage,$(PORT_DIR),flow/port/cts.tcl,$(PORT_SDC))
+
+$(PORT_DIR)/6_global_route.stamp: FORCE $(PORT_DIR)/5_cts.odb
+	$(call content_stamp,$(PORT_DIR)/5_cts.def $(PORT_SDC) $(PORT_SETTINGS) $(FLOW_COMMON) $(TREE_COMMON) flow/port/global_route.tcl)
+
+$(PORT_DIR)/6_global_route.odb: $(PORT_DIR)/6_global_route.stamp
+	$(call layout_stage,$(PORT_DIR),flow/port/global_route.tcl,$(PORT_SDC))
+
+$(PORT_DIR)/7_route.stamp: FORCE $(PORT_DIR)/6_global_route.odb
+	$(call content_stamp,$(PORT_DIR)/6_global_route.def $(PORT_SDC) $(PORT_SETTINGS) $(FLOW_COMMON) $(TREE_COMMON) flow/port/route.tcl)
+
+$(PORT_DIR)/7_route.odb: $(PORT_DIR)/7_route.stamp
+	$(call layout_stage,$(PORT_DIR),flow/port/route.tcl,$(PORT_SDC))
+
+$(PORT_DIR)/8_final.stamp: FORCE $(PORT_DIR)/7_route.odb
+	$(call content_stamp,$(PORT_DIR)/7_route.def $(PORT_SETTINGS) flow/common/kit_abstracts.tcl flow/common/checks.tcl flow/port/finish.tcl)
+
+$(PORT_DIR)/8_final.odb: $(PORT_DIR)/8_final.stamp
+	$(call layout_stage,$(PORT_DIR),flow/port/finish.tcl,$(PORT_SDC))
+
+# Merge the cells' layouts into the port's GDS
+# The register files ship no layout, so they alone keep their LEF abstract.
+PORT_GDS_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeregfile_32x46.lef
+PORT_GDS_CELLS = $(foreach vt,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PORT_DIR)/8_final.gds.stamp: FORCE $(PORT_DIR)/8_final.odb
+	$(call content_stamp,$(PORT_DIR)/8_final.def flow/common/merge_gds.py)
+
+$(PORT_DIR)/8_final.gds: $(PORT_DIR)/8_final.gds.stamp
+	@echo "layout: GDS merge of wmb_port, log in $(PORT_DIR)/gds.log"
+	@$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$(abspath $(PORT_DIR))/8_final.def \
+		-rd out_file=$(abspath $(PORT_DIR))/8_final.gds -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(PORT_GDS_LEFS)" -rd gds_files="$(PORT_GDS_CELLS)" -rd allow_empty='fakeregfile_.*' \
+		> $(PORT_DIR)/gds.log 2>&1 || { tail -15 $(PORT_DIR)/gds.log; exit 1; }
+	@grep -E '^gds' $(PORT_DIR)/gds.log
+
+$(PORT_DIR)/5_cts.odb $(PORT_DIR)/6_global_route.odb $(PORT_DIR)/7_route.odb: export SHIFT_SDC = $(abspath $(PORT_SHIFT_SDC))
+
+cts-port: $(PORT_DIR)/5_cts.odb
+global-route-port: $(PORT_DIR)/6_global_route.odb
+route-port: $(PORT_DIR)/7_route.odb
+gds-port: $(PORT_DIR)/8_final.gds
 
 # Port views for the top
 # Each corner is written in a session of its own, so no view takes another corner's delays.

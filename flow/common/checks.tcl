@@ -3,11 +3,18 @@
 # Read constraints and refuse unmatched objects
 # Every warning printed while the SDC is read is taken as a fault, because
 # an unmatched get_ports or get_pins only warns and leaves paths untimed.
-proc read_constraints {path} {
+# The note that a mode has several scenes (STA-1556) passes, because it only
+# tells which scene takes the commands that name none.
+proc read_constraints {path {mode ""}} {
   utl::teeStringBegin
-  read_sdc $path
+  if {$mode eq ""} {
+    read_sdc $path
+  } else {
+    read_sdc -mode $mode $path
+  }
   set sdc_log [utl::teeStringEnd]
   set faults [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} $sdc_log]
+  set faults [lsearch -all -inline -not $faults {*STA-1556*}]
   if {[llength $faults] > 0} {
     puts "check constraints: FAIL, [llength $faults] warning(s) while reading $path"
     exit 1

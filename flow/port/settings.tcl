@@ -18,6 +18,7 @@ set min_routing_layer M2
 set max_routing_layer M6
 set pin_layers_vertical {M5}
 set pin_layers_horizontal {M4}
+set routing_layer_adjustments {M2 0.5 M3 0.4 M4-M6 0.3}
 
 # Placement
 set placement_density 0.68
@@ -25,3 +26,14 @@ set placement_seed 1
 
 # Scan
 set scan_chain_count 4
+
+# Clock tree
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set register_delay_buffer BUFx6f_ASAP7_75t_L
+set schedule_tolerance 20
+set hold_margin 10
+set ring_delay_buffer BUFx4f_ASAP7_75t_L
+set ring_balance_tolerance 20
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
