@@ -57,5 +57,15 @@ Each run that decided something has a short record beside this page. The layout 
      - not routed
      - not run
      - 3,751.3
+   * - 005
+     - wmb_port
+     - 879fbbe
+     - GDS
+     - +76.3 (+77.6 at sign-off)
+     - 0
+     - +7.7 at FF (+7.0 at sign-off)
+     - none over real capacity
+     - 0
+     - 3,567.8
 
-All setup figures are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
+All setup figures up to run 004 are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Run 005 is timed on the built tree and extracted routes, in both modes at SS and FF. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.

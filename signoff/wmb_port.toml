@@ -107,5 +107,5 @@ reason = "the flip-flops are swapped for scan flip-flops and stitched into four 
 
 [files]
 synth = "build/wmb_port/synth.v"
-def = "build/wmb_port/final.def"
-gds = "build/wmb_port/final.gds"
+def = "build/wmb_port/8_final.def"
+gds = "build/wmb_port/8_final.gds"
