@@ -2,9 +2,11 @@
 
 # Stitch the scan flip-flops into chains by clock group and placement
 # Flops are ordered by clock, then in horizontal bands swept in alternate
-# directions, and the sequence is cut into chains of equal length, so a chain
-# changes clock at most once. A synchronizer's first stage never ends a chain,
-# because the crossing check refuses a scan output taken from it.
+# directions. Each clock group is cut into one slice a chain, and every chain
+# takes its slices with the core clock's last, so each scan output comes from a
+# core flop and is timed in the clock of its functional budget. A synchronizer's
+# first stage never ends a chain, because the crossing check refuses a scan
+# output taken from it.
 proc stitch_scan_chains {chain_count first_chain band_height} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -24,6 +26,17 @@ proc stitch_scan_chains {chain_count first_chain band_height} {
   set records [lsort -integer -index 1 $records]
   set records [lsort -index 0 $records]
   set flop_count [llength $records]
+
+  # Order the clock groups with the core clock last
+  set groups {}
+  foreach record $records {
+    dict lappend groups [lindex $record 0] $record
+  }
+  set group_names [lsort [dict keys $groups]]
+  set core_index [lsearch -exact $group_names core_clk]
+  if {$core_index >= 0} {
+    set group_names [concat [lreplace $group_names $core_index $core_index] core_clk]
+  }
   if {$flop_count < $chain_count} {
     puts "scan: FAIL, $flop_count scan flip-flops for $chain_count chains"
     exit 1
@@ -33,10 +46,14 @@ proc stitch_scan_chains {chain_count first_chain band_height} {
   set lengths {}
   for {set index 0} {$index < $chain_count} {incr index} {
     set chain [expr {$first_chain + $index}]
-    set first [expr {$index * $flop_count / $chain_count}]
-    set last [expr {($index + 1) * $flop_count / $chain_count - 1}]
     set members {}
-    foreach record [lrange $records $first $last] { lappend members [lindex $record 3] }
+    foreach name $group_names {
+      set group [dict get $groups $name]
+      set size [llength $group]
+      set first [expr {$index * $size / $chain_count}]
+      set last [expr {($index + 1) * $size / $chain_count - 1}]
+      foreach record [lrange $group $first $last] { lappend members [lindex $record 3] }
+    }
 
     # Move a synchronizer stage off the chain's end
     for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
