@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a short record beside this page. The layout pictures in ``images/`` are written by ``make pictures`` from the placed DEF of each level.
+Each run that decided something has a short record beside this page. The layout pictures in ``images/`` are written by ``make pictures`` from the placed DEF of each level, and the routed port's by the same picture script from ``8_final.def``. ``signoff.csv`` is written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -67,5 +67,15 @@ Each run that decided something has a short record beside this page. The layout 
      - none over real capacity
      - 0
      - 3,567.8
+   * - 006
+     - wmb_port
+     - 4550c63
+     - sign-off
+     - +53.6
+     - 0
+     - +6.5
+     - 0 router violations
+     - pass
+     - 3,553.7
 
 All setup figures up to run 004 are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Run 005 is timed on the built tree and extracted routes, in both modes at SS and FF. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
