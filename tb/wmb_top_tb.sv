@@ -197,6 +197,8 @@ module wmb_top_tb;
   bit [19:0] next_serial[8];
   int next_group;
   int running;
+  bit line_counts_exact[8];
+  longint rdown_edge[bit [45:0]];
 
   // Generate the clocks, each channel at its own phase
   initial begin
@@ -271,6 +273,24 @@ module wmb_top_tb;
                   d2h_data_valid === 1'b1, d2h_data_fwd === 1'b1, d2h_data_tag, d2h_data_data,
                   d2h_rsp_valid === 1'b1, d2h_rsp_opcode, d2h_rsp_uqid, d2h_rsp_void === 1'b1, d2h_rsp_cqid,
                   h2d_req_credit === 1'b1, h2d_rsp_credit === 1'b1, h2d_data_credit === 1'b1);
+    end
+  end
+
+  // Record the edge of every RdOwn
+  always @(posedge core_clk) begin
+    if (monitor_on && d2h_req_valid === 1'b1 && d2h_req_opcode == 3'd1)
+      rdown_edge[d2h_req_addr] = core_cycle;
+  end
+
+  // Forget the line counts of a port once its channel takes a beat
+  //
+  // A port's FULL_LINES and PARTIAL_LINES are predicted only after a reset
+  // and after the directed lines of check_line_counters, because random
+  // traffic can split or join lines in ways the pins do not show.
+  for (genvar channel = 0; channel < 8; channel++) begin : line_count_watch
+    always @(posedge ch_clk[channel]) begin
+      if (ch_valid[channel] === 1'b1 && ch_ready[channel] === 1'b1)
+        line_counts_exact[channel] = 0;
     end
   end
 
@@ -413,7 +433,7 @@ module wmb_top_tb;
       want = port_registers[node - 1].expected(addr, exact);
       if (!quiet && addr inside {8'h0C, 8'h10, 8'h14, 8'h18})
         exact = 0;
-      if (addr inside {8'h10, 8'h14})
+      if (addr inside {8'h10, 8'h14} && !line_counts_exact[node - 1])
         exact = 0;
     end
     if (exact && value != want)
@@ -587,6 +607,8 @@ module wmb_top_tb;
     wait_channels();
     set_timeouts(1, 16);
     wait_quiet();
+    if (counters)
+      check_line_counters();
     differences = expected.compare(first_difference);
     if (differences != 0)
       fail($sformatf("host memory differs in %0d lines, first at %s", differences, first_difference));
@@ -602,6 +624,167 @@ module wmb_top_tb;
       for (int p = 0; p < 8; p++)
         ring_check(p + 1, 8'h0C, 1);
     end
+  endtask
+
+  // Count known lines in every port
+  //
+  // Each channel sends single-beat partial lines whose addresses differ from
+  // the first in one of bits 0 to 5, and two whole lines. The first line's GO
+  // is held, so it stays in OWN_WAIT while the line that differs from it only
+  // in bit 5 is granted. That line must make its own RdOwn.
+  task automatic check_line_counters();
+    bit [31:0] full_before[8];
+    bit [31:0] partial_before[8];
+    note("line counters of every port");
+
+    // Read the counts of the quiet block
+    for (int p = 0; p < 8; p++) begin
+      ring_read(p + 1, 8'h10, full_before[p]);
+      ring_read(p + 1, 8'h14, partial_before[p]);
+      if (line_counts_exact[p] &&
+          (full_before[p] != port_registers[p].full_lines || partial_before[p] != port_registers[p].partial_lines))
+        fail($sformatf("port %0d counts %0d full and %0d partial lines, expected %0d and %0d", p,
+                       full_before[p], partial_before[p], port_registers[p].full_lines, port_registers[p].partial_lines));
+    end
+
+    // Send the lines
+    set_timeouts(1, 200);
+    for (int c = 0; c < 8; c++) begin
+      running++;
+      fork
+        automatic int channel = c;
+        begin
+          bit [45:0] base;
+          bit [45:0] neighbour;
+          int cycles;
+          next_serial[channel] = (next_serial[channel] + 20'hFF) & ~20'hFF;
+          base = fresh_address(channel);
+          next_serial[channel] += 20'hFF;
+          neighbour = base ^ 46'h20;
+          host.hold_go_of[base] = 1;
+          feeds[channel].push(bytes.fragment(base, 8 * channel_random[channel].below(8), 8, 0));
+          for (int b = 0; b < 5; b++)
+            feeds[channel].push(bytes.fragment(base ^ (46'd1 << b), 8 * channel_random[channel].below(8), 8, 0));
+          push_full_line(channel, base ^ 46'h40);
+          push_full_line(channel, base ^ 46'h80);
+
+          // Send the bit 5 neighbour once the first line waits for GO
+          cycles = 0;
+          while (!rdown_edge.exists(base) && cycles < 2000) begin
+            @(posedge core_clk);
+            cycles++;
+          end
+          if (!rdown_edge.exists(base))
+            fail($sformatf("channel %0d line %h made no RdOwn", channel, base));
+          feeds[channel].push(bytes.fragment(neighbour, 8 * channel_random[channel].below(8), 8, 0));
+          cycles = 0;
+          while (!rdown_edge.exists(neighbour) && cycles < 2000) begin
+            @(posedge core_clk);
+            cycles++;
+          end
+          if (!rdown_edge.exists(neighbour))
+            fail($sformatf("channel %0d line %h made no RdOwn while %h waited for GO", channel, neighbour, base));
+          host.hold_go_of.delete(base);
+          running--;
+        end
+      join_none
+    end
+    wait (running == 0);
+    wait_channels();
+    set_timeouts(1, 16);
+    wait_quiet();
+
+    // Compare the counts
+    for (int p = 0; p < 8; p++) begin
+      port_registers[p].full_lines = full_before[p] + 2;
+      port_registers[p].partial_lines = partial_before[p] + 7;
+      line_counts_exact[p] = 1;
+      ring_check(p + 1, 8'h10, 1);
+      ring_check(p + 1, 8'h14, 1);
+    end
+  endtask
+
+  // Check that lone partial lines wait out TIMEOUT
+  //
+  // Every channel holds one live line at a time, so no set conflict can
+  // evict a line early. Fresh addresses reach many slots. One address is
+  // then sent twice at each core cycle of a 64-cycle frame, so its slot
+  // takes a beat at every offset within the frame. Each resend waits until
+  // the previous line of that address has completed at the host, so the new
+  // line makes its own RdOwn.
+  task automatic check_idle_time(int timeout, int lines);
+    note($sformatf("idle time of lone partial lines with TIMEOUT at %0d", timeout));
+    for (int p = 0; p < 8; p++) begin
+      ring_write(p + 1, 8'h00, 32'd1);
+      ring_write(p + 1, 8'h04, timeout);
+    end
+
+    for (int c = 0; c < 8; c++) begin
+      running++;
+      fork
+        automatic int channel = c;
+        begin
+          longint shortest;
+          longint longest;
+          bit [45:0] repeated;
+          shortest = -1;
+          longest = 0;
+          repeated = fresh_address(channel);
+          for (int line = 0; line < 3 * lines; line++) begin
+            bit [45:0] addr;
+            longint taken;
+            longint idle;
+            int cycles;
+
+            // Pick a fresh address, or resend one at a set phase
+            if (line < lines) begin
+              addr = fresh_address(channel);
+            end
+            else begin
+              addr = repeated;
+              cycles = 0;
+              while ((host.rdown_of.exists(addr) || host.write_of.exists(addr)) && cycles < 2000) begin
+                @(posedge core_clk);
+                cycles++;
+              end
+              while (core_cycle % 64 != ((line - lines) / 2) % 64)
+                @(posedge core_clk);
+            end
+
+            // Send one beat and wait for its RdOwn
+            feeds[channel].push(bytes.fragment(addr, 8 * channel_random[channel].below(8), 8, 0));
+            while (feeds[channel].waiting.size() > 0 || ch_busy[channel] !== 1'b0)
+              @(posedge core_clk);
+            taken = feeds[channel].recent[feeds[channel].recent.size() - 1].take_cycle;
+            cycles = 0;
+            while (!(rdown_edge.exists(addr) && rdown_edge[addr] > taken) && cycles <= timeout + 300) begin
+              @(posedge core_clk);
+              cycles++;
+            end
+            if (!(rdown_edge.exists(addr) && rdown_edge[addr] > taken)) begin
+              fail($sformatf("channel %0d line %h made no RdOwn within %0d cycles of its last beat",
+                             channel, addr, timeout + 300));
+              break;
+            end
+
+            // Check the idle time from the channel edge
+            idle = rdown_edge[addr] - taken;
+            if (idle < timeout)
+              fail($sformatf("channel %0d line %h made its RdOwn %0d cycles after its last beat with TIMEOUT at %0d",
+                             channel, addr, idle, timeout));
+            if (shortest < 0 || idle < shortest)
+              shortest = idle;
+            if (idle > longest)
+              longest = idle;
+            if (line < lines)
+              repeat (channel_random[channel].below(64)) @(posedge core_clk);
+          end
+          note($sformatf("channel %0d: RdOwn %0d to %0d cycles after the last beat", channel, shortest, longest));
+          running--;
+        end
+      join_none
+    end
+    wait (running == 0);
   endtask
 
   // Wait for a condition on the host, bounded
@@ -1241,9 +1424,13 @@ module wmb_top_tb;
       ring_check(p + 1, 8'h04, 1);
     end
 
+    check_line_counters();
+
     note("counters after traffic");
     set_timeouts(1, 16);
     all_channels(6, 3, 30, 0);
+    wait_quiet();
+    check_idle_time(49, 64);
     flush_and_check(1);
     ring_check(0, 8'h08, 1);
 
@@ -1308,8 +1495,10 @@ module wmb_top_tb;
     foreach (expected.beats.written[addr])
       expected.ignore(addr);
     top_registers.reset();
-    foreach (port_registers[p])
+    foreach (port_registers[p]) begin
       port_registers[p].reset();
+      line_counts_exact[p] = 1;
+    end
     wait_core(2);
     host.start_link(core_cycle);
   endtask
@@ -1379,6 +1568,7 @@ module wmb_top_tb;
     top_registers = new();
     for (int p = 0; p < 8; p++) begin
       port_registers[p] = new();
+      line_counts_exact[p] = 1;
       feeds[p] = new(p, 64'(seed));
       feeds[p].expected = expected;
       feeds[p].registers = port_registers[p];
