@@ -193,4 +193,4 @@ The fixes of the second round changed the architecture, so the changed design wa
      - The top's own logic counts to about 25,000 cells (tags, masks, two 64-way compares, the spine selection), not 16,000.
      - minor
      - The estimate is raised in the Specification chapter. The locked ceiling of 32,000 still holds, and the synthesized count is recorded at the first synthesis.
-     - top synthesis cell count, 39,292 cells (run 003)
+     - top synthesis cell count, 40,708 cells after the snoop fixes (39,292 in run 003)
