@@ -42,12 +42,6 @@ scheme = "qualified"
 from = ["u_ring_node.held_*", "u_ring_node.core_read_data*"]
 reason = "ring access fields and read data, held stable from before their flag is raised until it has crossed"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_clk"]
-modes = ["func"]
-reason = "scan_clk reaches only the scan inputs of the clock muxes, which scan_mode = 0 deselects in this mode"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
