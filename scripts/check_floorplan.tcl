@@ -2,7 +2,7 @@
 
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/common/kit_abstracts.tcl
-if {[info exists ::env(PORT_LEF)]} {
+if {$::env(LEVEL) eq "wmb_top"} {
   read_lef $::env(PORT_LEF)
 }
 read_def $::env(DEF)
