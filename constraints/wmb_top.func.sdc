@@ -19,6 +19,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 # Hold the shift enable low, so that the clock gates follow their functional enables.
 set_case_analysis 0 [get_ports scan_en]
+# Hold scan_clk low, as it is outside shift. The ports' views carry the arcs of both modes, and
+# this silences their shift arcs.
+set_case_analysis 0 [get_ports scan_clk]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -10,6 +10,9 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 # Hold the shift enable high, so that every chain shifts and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+# Hold the functional clocks low while the chains shift. Every clock mux then passes scan_clk
+# alone, and the ports' views lose the arcs of their functional clocks.
+set_case_analysis 0 [get_ports {core_clk ch*_clk ring_clk}]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

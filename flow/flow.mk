@@ -109,15 +109,18 @@ gds-port: $(PORT_DIR)/8_final.gds
 
 # Port views for the top
 # Each corner is written in a session of its own, so no view takes another corner's delays.
+# They come from the routed port. VIEW_STAGE=4_place writes them from the placed port, for
+# an early check of the top's constraints.
 PORT_CORNERS := SS TT FF
+VIEW_STAGE ?= 8_final
 
-$(PORT_DIR)/views.stamp: FORCE $(PORT_DIR)/4_place.odb
-	$(call content_stamp,$(PORT_DIR)/4_place.def $(PORT_SDC) flow/port/views.tcl)
+$(PORT_DIR)/views.stamp: FORCE $(PORT_DIR)/$(VIEW_STAGE).odb
+	$(call content_stamp,$(PORT_DIR)/$(VIEW_STAGE).def $(PORT_SDC) flow/port/views.tcl)
 
 $(PORT_DIR)/wmb_port.lef: $(PORT_DIR)/views.stamp
 	@for corner in $(PORT_CORNERS); do \
 		echo "layout: views of wmb_port at $$corner"; \
-		CORNER=$$corner OUT_DIR=$(abspath $(PORT_DIR)) SDC=$(abspath $(PORT_SDC)) \
+		CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) OUT_DIR=$(abspath $(PORT_DIR)) SDC=$(abspath $(PORT_SDC)) \
 		STAGE_SCRIPT=$(abspath flow/port/views.tcl) $(PNR) flow/common/run_stage.tcl < /dev/null \
 		> $(PORT_DIR)/views_$$corner.log 2>&1 || { tail -15 $(PORT_DIR)/views_$$corner.log; exit 1; }; \
 		grep -E '^views' $(PORT_DIR)/views_$$corner.log; \

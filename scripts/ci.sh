@@ -40,7 +40,7 @@ step floorplan-check-refuses make floorplan-check-fails-port THREADS="$threads"
 # Hold the constraints of both levels to the limits
 step port-early signoff run signoff/wmb_port.toml -j "$threads" --early build/wmb_port/3_global_place.def --out "$out/port-early"
 step top-synthesis make synth-top THREADS="$threads"
-step port-views make views-port THREADS="$threads"
+step port-views make views-port VIEW_STAGE=4_place THREADS="$threads"
 step top-early signoff run signoff/wmb_top.toml -j "$threads" --early build/wmb_top/synth.v --out "$out/top-early"
 
 echo "ci: failed steps:${failures:- none}"

@@ -3,9 +3,20 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set_thread_count $::env(THREADS)
 
-# Read the placed port at one corner
+# Read the port at one corner
+# One session a corner, so that no view takes another corner's delays. The
+# routed port gives the hand-off views. A placed port serves for an early
+# look at the top's constraints, with estimated wires.
 source $flow_dir/common/kit_timing.tcl
-read_db $::env(OUT_DIR)/4_place.odb
+set stage $::env(VIEW_STAGE)
+read_db $::env(OUT_DIR)/$stage.odb
+if {$stage eq "8_final"} {
+  read_spef $::env(OUT_DIR)/7_route.spef
+} else {
+  source $kit_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # Drop the driving cells from the constraints
 # write_timing_model would count the clock port's driver into every arc, which
@@ -19,9 +30,14 @@ foreach line [split [read $source_file] \n] {
 close $source_file
 close $view_file
 read_sdc $view_sdc
-source $kit_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# Give the view the arcs of both modes
+# The top reads one view a corner in both of its modes, so scan_clk joins the
+# functional clocks and the clock muxes are left free. The top holds the
+# clocks of the other mode low, which silences that mode's arcs there.
+unset_case_analysis [get_ports scan_mode]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_propagated_clock [all_clocks]
 
 # Write the timing view
 write_timing_model -library_name wmb_port_$corner $::env(OUT_DIR)/wmb_port_$corner.lib
