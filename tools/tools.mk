@@ -23,3 +23,7 @@ synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(THREADS) > $(2)/synth.log 2>&1
 
 # Equivalence of a netlist with the RTL: $(call prove_equal,LEVEL,NETLIST,FOLDER)
 prove_equal = tools/equiv.sh $(1) $(2) $(3)
+
+# Four-state simulation of a file list: $(call simulate,FILE_LIST,TOP)
+# Netlists run without their cells' delays and timing checks, which need an annotated layout.
+simulate = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(THREADS)
