@@ -1,6 +1,6 @@
 # Citadelle-WMB
 
-THREADS ?= 4
+THREADS ?= 8
 BUILD := build
 PORT_DIR := $(BUILD)/wmb_port
 TOP_DIR := $(BUILD)/wmb_top
@@ -9,6 +9,7 @@ TOP_DIR := $(BUILD)/wmb_top
 all: synth
 
 include tools/tools.mk
+include scripts/checks.mk
 -include flow/flow.mk
 -include model/model.mk
 
