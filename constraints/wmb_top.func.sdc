@@ -22,6 +22,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold scan_clk low, as it is outside shift. The ports' views carry the arcs of both modes, and
 # this silences their shift arcs.
 set_case_analysis 0 [get_ports scan_clk]
+# Hold the scan inputs low as well. They reach only scan inputs of flip-flops, which take data only
+# while scan_en is high, and the longest of them run 330 um from the west edge.
+set_case_analysis 0 [get_ports scan_in*]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
