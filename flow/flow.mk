@@ -9,7 +9,8 @@ FLOW_COMMON := flow/common/kit_abstracts.tcl flow/common/kit_timing.tcl flow/com
 PORT_SETTINGS := flow/port/settings.tcl
 TOP_SETTINGS := flow/top/settings.tcl
 
-.PHONY: place-port global-place-port views-port cts-port global-route-port route-port gds-port place-top global-place-top floorplan-check \
+.PHONY: place-port global-place-port views-port cts-port global-route-port route-port gds-port place-top global-place-top \
+	cts-top global-route-top route-top eco-top gds-top floorplan-check \
 	floorplan-check-fails floorplan-check-port floorplan-check-fails-port pictures
 
 # Run one stage: $(call layout_stage,LEVEL FOLDER,SCRIPT,SDC)
@@ -117,14 +118,19 @@ VIEW_STAGE ?= 8_final
 $(PORT_DIR)/views.stamp: FORCE $(PORT_DIR)/$(VIEW_STAGE).odb
 	$(call content_stamp,$(PORT_DIR)/$(VIEW_STAGE).def $(PORT_SDC) flow/port/views.tcl)
 
-$(PORT_DIR)/wmb_port.lef: $(PORT_DIR)/views.stamp
+# Write one level's views, a session a corner: $(call write_views,FOLDER,SCRIPT,SDC)
+define write_views
 	@for corner in $(PORT_CORNERS); do \
-		echo "layout: views of wmb_port at $$corner"; \
-		CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) OUT_DIR=$(abspath $(PORT_DIR)) SDC=$(abspath $(PORT_SDC)) \
-		STAGE_SCRIPT=$(abspath flow/port/views.tcl) $(PNR) flow/common/run_stage.tcl < /dev/null \
-		> $(PORT_DIR)/views_$$corner.log 2>&1 || { tail -15 $(PORT_DIR)/views_$$corner.log; exit 1; }; \
-		grep -E '^views' $(PORT_DIR)/views_$$corner.log; \
+		echo "layout: views of $(notdir $(1)) at $$corner"; \
+		CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) OUT_DIR=$(abspath $(1)) SDC=$(abspath $(3)) \
+		STAGE_SCRIPT=$(abspath $(2)) $(PNR) flow/common/run_stage.tcl < /dev/null \
+		> $(1)/views_$$corner.log 2>&1 || { tail -15 $(1)/views_$$corner.log; exit 1; }; \
+		grep -E '^views' $(1)/views_$$corner.log; \
 	done
+endef
+
+$(PORT_DIR)/wmb_port.lef: $(PORT_DIR)/views.stamp
+	$(call write_views,$(PORT_DIR),flow/port/views.tcl,$(PORT_SDC))
 
 global-place-port: $(PORT_DIR)/3_global_place.odb
 place-port: $(PORT_DIR)/4_place.odb
@@ -158,8 +164,68 @@ $(TOP_DIR)/4_place.stamp: FORCE $(TOP_DIR)/3_global_place.odb
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.stamp
 	$(call layout_stage,$(TOP_DIR),flow/top/place.tcl,$(TOP_SDC))
 
+# Top clock tree, routing and fill
+TOP_SHIFT_SDC := constraints/wmb_top.shift.sdc
+TOP_TREE_COMMON := flow/common/kit_corners.tcl flow/common/tree_reports.tcl flow/common/clock_schedule.tcl \
+	flow/top/scheduled_skew.csv flow/top/port_views_corners.tcl $(TOP_SHIFT_SDC) $(TOP_PORT_VIEWS) \
+	$(PORT_DIR)/wmb_port_SS.latency
+
+$(TOP_DIR)/5_cts.stamp: FORCE $(TOP_DIR)/4_place.odb
+	$(call content_stamp,$(TOP_DIR)/4_place.def $(TOP_SDC) $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_TREE_COMMON) tools/tools.mk flow/top/cts.tcl)
+
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.stamp
+	$(call layout_stage,$(TOP_DIR),flow/top/cts.tcl,$(TOP_SDC))
+
+$(TOP_DIR)/6_global_route.stamp: FORCE $(TOP_DIR)/5_cts.odb
+	$(call content_stamp,$(TOP_DIR)/5_cts.def $(TOP_SDC) $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_TREE_COMMON) flow/top/global_route.tcl)
+
+$(TOP_DIR)/6_global_route.odb: $(TOP_DIR)/6_global_route.stamp
+	$(call layout_stage,$(TOP_DIR),flow/top/global_route.tcl,$(TOP_SDC))
+
+$(TOP_DIR)/7_route.stamp: FORCE $(TOP_DIR)/6_global_route.odb
+	$(call content_stamp,$(TOP_DIR)/6_global_route.def $(TOP_SDC) $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_TREE_COMMON) flow/common/route.tcl)
+
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.stamp
+	$(call layout_stage,$(TOP_DIR),flow/common/route.tcl,$(TOP_SDC))
+
+$(TOP_DIR)/7_eco.stamp: FORCE $(TOP_DIR)/7_route.odb
+	$(call content_stamp,$(TOP_DIR)/7_route.def $(TOP_SDC) $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_TREE_COMMON) flow/top/eco.tcl)
+
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_eco.stamp
+	$(call layout_stage,$(TOP_DIR),flow/top/eco.tcl,$(TOP_SDC))
+
+$(TOP_DIR)/8_final.stamp: FORCE $(TOP_DIR)/7_eco.odb
+	$(call content_stamp,$(TOP_DIR)/7_eco.def $(TOP_SETTINGS) flow/common/kit_abstracts.tcl flow/common/checks.tcl flow/common/finish.tcl)
+
+$(TOP_DIR)/8_final.odb: $(TOP_DIR)/8_final.stamp
+	$(call layout_stage,$(TOP_DIR),flow/common/finish.tcl,$(TOP_SDC))
+
+$(TOP_DIR)/5_cts.odb $(TOP_DIR)/6_global_route.odb $(TOP_DIR)/7_route.odb $(TOP_DIR)/7_eco.odb: export SHIFT_SDC = $(abspath $(TOP_SHIFT_SDC))
+$(TOP_DIR)/7_route.odb $(TOP_DIR)/8_final.odb: export FLOW_LEVEL = top
+$(TOP_DIR)/8_final.odb: export ROUTED_STAGE = 7_eco
+
+# Merge the cells' and the port's layouts into the top's GDS
+TOP_GDS_LEFS = $(PORT_GDS_LEFS) $(abspath $(PORT_DIR))/wmb_port.lef
+TOP_GDS_CELLS = $(PORT_GDS_CELLS) $(abspath $(PORT_DIR))/8_final.gds
+
+$(TOP_DIR)/8_final.gds.stamp: FORCE $(TOP_DIR)/8_final.odb $(PORT_DIR)/8_final.gds
+	$(call content_stamp,$(TOP_DIR)/8_final.def $(PORT_DIR)/8_final.gds flow/common/merge_gds.py)
+
+$(TOP_DIR)/8_final.gds: $(TOP_DIR)/8_final.gds.stamp
+	@echo "layout: GDS merge of wmb_top, log in $(TOP_DIR)/gds.log"
+	@$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$(abspath $(TOP_DIR))/8_final.def \
+		-rd out_file=$(abspath $(TOP_DIR))/8_final.gds -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(TOP_GDS_LEFS)" -rd gds_files="$(TOP_GDS_CELLS)" -rd allow_empty='fakeregfile_.*' \
+		> $(TOP_DIR)/gds.log 2>&1 || { tail -15 $(TOP_DIR)/gds.log; exit 1; }
+	@grep -E '^gds' $(TOP_DIR)/gds.log
+
 global-place-top: $(TOP_DIR)/3_global_place.odb
 place-top: $(TOP_DIR)/4_place.odb
+cts-top: $(TOP_DIR)/5_cts.odb
+global-route-top: $(TOP_DIR)/6_global_route.odb
+route-top: $(TOP_DIR)/7_route.odb
+eco-top: $(TOP_DIR)/7_eco.odb
+gds-top: $(TOP_DIR)/8_final.gds
 
 # Floorplan and scan check
 # floorplan-check-fails passes only when the check refuses the bad settings in tests/cases.

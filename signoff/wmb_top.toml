@@ -1,4 +1,4 @@
-include = "signoff/wmb_top.limits.toml"
+include = ["signoff/wmb_top.limits.toml", "signoff/wmb_top.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -21,7 +21,7 @@ model = ["sim/fakeregfile_32x46.v"]
 [[macro]]
 name = "wmb_port"
 lef = "build/wmb_port/wmb_port.lef"
-gds = "build/wmb_port/final.gds"
+gds = "build/wmb_port/8_final.gds"
 lib = { slow = "build/wmb_port/wmb_port_SS.lib", typical = "build/wmb_port/wmb_port_TT.lib", fast = "build/wmb_port/wmb_port_FF.lib" }
 
 # Crossings
@@ -50,5 +50,5 @@ reason = "the flip-flops are swapped for scan flip-flops and stitched into chain
 
 [files]
 synth = "build/wmb_top/synth.v"
-def = "build/wmb_top/final.def"
-gds = "build/wmb_top/final.gds"
+def = "build/wmb_top/8_final.def"
+gds = "build/wmb_top/8_final.gds"

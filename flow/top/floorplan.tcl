@@ -42,7 +42,7 @@ set width_step 0.432
 set height_step 2.16
 set row_width [expr {4 * $port_width + 4 * $channel_width + $host_column_width}]
 set die_width [expr {$width_step * ceil(($row_width + 2 * $core_margin) / $width_step)}]
-set die_height [expr {$height_step * ceil((2 * $port_height + $spine_height + 2 * $core_margin) / $height_step)}]
+set die_height [expr {$height_step * ceil((2 * $port_height + $spine_height + 2 * $edge_strip + 2 * $core_margin) / $height_step)}]
 puts [format "floorplan: port %.3f x %.3f um, die %.3f x %.3f um, spine %.2f um" \
   $port_width $port_height $die_width $die_height $spine_height]
 
@@ -56,6 +56,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Place the port rows
 # Ports 0 to 3 run west to east in the north row, mirrored about x so that
 # their channel edge faces the north die edge. Ports 4 to 7 stand as drawn.
+# A strip of rows between each row and the die edge holds the channel pins'
+# buffers and their hold repair, next to the pins.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
@@ -64,16 +66,17 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set site_width 0.054
 set row_height 0.27
 set port_pitch [expr {$site_width * ceil(($port_width + $channel_width) / $site_width)}]
-set north_y [expr {$core_bottom + $row_height * floor(($core_top - $core_bottom - $port_height) / $row_height)}]
+set north_y [expr {$core_bottom + $row_height * floor(($core_top - $core_bottom - $port_height - $edge_strip) / $row_height)}]
+set south_y [expr {$core_bottom + $row_height * ceil($edge_strip / $row_height)}]
 foreach name $ports index {0 1 2 3 4 5 6 7} {
   set x [expr {$core_left + ($index % 4) * $port_pitch}]
   if {$index < 4} {
     place_macro -macro_name $name -location [list $x $north_y] -orientation MX
   } else {
-    place_macro -macro_name $name -location [list $x $core_bottom] -orientation R0
+    place_macro -macro_name $name -location [list $x $south_y] -orientation R0
   }
 }
-set spine_bottom [expr {$core_bottom + $port_height}]
+set spine_bottom [expr {$south_y + $port_height}]
 set spine_top $north_y
 set spine_middle [expr {($spine_bottom + $spine_top) / 2.0}]
 set column_left [expr {$core_left + 4 * $port_pitch}]
@@ -116,11 +119,19 @@ foreach bterm [$block getBTerms] {
     dict lappend groups west $name
   }
 }
+# Each channel pin stands on the die edge straight over its port's pin.
 for {set channel 0} {$channel < 8} {incr channel} {
-  set x0 [expr {$core_left + ($channel % 4) * $port_pitch + 0.5}]
-  set x1 [expr {$x0 + $port_width - 1.0}]
-  set edge [expr {$channel < 4 ? "top" : "bottom"}]
-  set_io_pin_constraint -pin_names [dict get $groups channel$channel] -region $edge:$x0-$x1
+  set edge_y [expr {$channel < 4 ? $die_height : 0.0}]
+  foreach name [dict get $groups channel$channel] {
+    set port_pin {}
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "wmb_port"} { set port_pin $iterm }
+    }
+    if {$port_pin eq ""} { error "channel pin $name reaches no port" }
+    lassign [$port_pin getAvgXY] found x y
+    place_pin -pin_name $name -layer $channel_pin_layer -location [list [expr {double($x) / $dbu}] $edge_y] \
+      -pin_size $channel_pin_size -force_to_die_boundary
+  }
 }
 set_io_pin_constraint -pin_names [dict get $groups host] -region right:*
 set_io_pin_constraint -pin_names [dict get $groups west] -region left:[expr {$spine_bottom - 20.0}]-[expr {$spine_top + 20.0}]

@@ -38,11 +38,15 @@ pdngen
 
 # List the bump feed points for the IR check
 # Each rail has a bump every 50 um in both directions, VSS offset by half a pitch
-# from VDD. A bump feeds the nearest M9 strap of its net at the bump's height.
+# from VDD. A bump's pad covers 16 um of the nearest M9 strap of its net, which
+# is fed at five points along it, because M9 is thin enough that one point a
+# bump overstates the drop.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set sources_file [open $::env(OUT_DIR)/power_sources.toml w]
+puts $sources_file "# Bump feed points of the top's grid, written by flow/top/power.tcl from the floorplan"
+puts $sources_file "\[power\]"
 foreach net_name {VDD VSS} offset {0.0 0.5} {
   set strap_xs {}
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -53,16 +57,20 @@ foreach net_name {VDD VSS} offset {0.0 0.5} {
   }
   set strap_xs [lsort -real -unique $strap_xs]
   set points {}
+  set bumps 0
   for {set y [expr {$bump_pitch * (0.5 + $offset)}]} {$y < [$die yMax] / double($dbu)} {set y [expr {$y + $bump_pitch}]} {
     for {set x [expr {$bump_pitch * (0.5 + $offset)}]} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $bump_pitch}]} {
       set nearest [lindex $strap_xs 0]
       foreach strap_x $strap_xs {
         if {abs($strap_x - $x) < abs($nearest - $x)} { set nearest $strap_x }
       }
-      lappend points [format {["M9", %.3f, %.3f]} $nearest $y]
+      foreach step {-8.0 -4.0 0.0 4.0 8.0} {
+        lappend points [format {["M9", %.3f, %.3f]} $nearest [expr {$y + $step}]]
+      }
+      incr bumps
     }
   }
   puts $sources_file "sources.$net_name = \[[join $points {, }]\]"
-  puts "power: [llength $points] $net_name feed points on [llength $strap_xs] M9 straps"
+  puts "power: $bumps $net_name bumps, [llength $points] feed points on [llength $strap_xs] M9 straps"
 }
 close $sources_file

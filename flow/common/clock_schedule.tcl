@@ -1,0 +1,156 @@
+# Scheduled macro clocks
+
+# Take the scheduled macro clock pins off their clock nets
+# The tree builder would put the macros on a tree of their own and balance it
+# against the registers. They are hung early on the register tree instead.
+proc take_scheduled_pins_off {rows} {
+  set block [ord::get_db_block]
+  set macro_clock_pins 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne "wmb_port"} { incr macro_clock_pins 2 }
+  }
+  if {[llength $rows] != $macro_clock_pins} {
+    error "the scheduled list gives [llength $rows] pins for $macro_clock_pins macro clock pins"
+  }
+  foreach row $rows {
+    lassign $row instance_name pin_name
+    set inst [$block findInst $instance_name]
+    if {$inst eq "NULL"} { error "no instance $instance_name" }
+    [$inst findITerm $pin_name] disconnect
+  }
+  puts "tree: [llength $rows] macro clock pins taken off the clock net"
+}
+
+# Hang the scheduled macros early on a register tree
+# The register branches below the mux's root buffer get one delay buffer, and
+# each macro hangs on the root net ahead of it behind a buffer of its own, so
+# that the macros are clocked early by the difference.
+proc hang_scheduled_macros {rows mux_name register_delay_buffer macro_clock_buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mux_net [[[$block findInst $mux_name] findITerm Y] getNet]
+  set root_buffers {}
+  foreach iterm [$mux_net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend root_buffers [$iterm getInst] }
+  }
+  if {[llength $root_buffers] != 1} { error "$mux_name drives [llength $root_buffers] cells, expected the root buffer alone" }
+  set root_buffer [lindex $root_buffers 0]
+  set root_net [[$root_buffer findITerm Y] getNet]
+
+  lassign [$root_buffer getLocation] root_x root_y
+  insert_buffer -buffer_cell $register_delay_buffer -net [$root_net getName] \
+    -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
+    -buffer_name register_clock -net_name register_clock
+  set root_net [[$root_buffer findITerm Y] getNet]
+  puts "tree: macro clocks hang on [$root_net getName]"
+
+  foreach instance_name [lsort -unique [lmap row $rows { lindex $row 0 }]] {
+    set inst [$block findInst $instance_name]
+    set load_pins {}
+    foreach row $rows {
+      if {[lindex $row 0] ne $instance_name} { continue }
+      [$inst findITerm [lindex $row 1]] connect $root_net
+      lappend load_pins [get_pins $instance_name/[lindex $row 1]]
+    }
+    lassign [[$inst findITerm [lindex [lindex $rows 0] 1]] getAvgXY] found x y
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load_pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name macro_clock -net_name macro_clock
+  }
+}
+
+# Read a port's register latency at one corner
+proc read_port_latency {path} {
+  set latency_file [open $path]
+  set latency {}
+  foreach line [split [read $latency_file] \n] {
+    if {[string trim $line] eq ""} { continue }
+    if {![regexp {^(\S+) ([-0-9.]+)$} $line -> clock_name value]} { error "unreadable line in $path: $line" }
+    dict set latency $clock_name $value
+  }
+  close $latency_file
+  return $latency
+}
+
+# Insert one clock delay buffer ahead of a pin
+proc delay_clock_pin {pin_name buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst [file dirname $pin_name]]
+  if {$inst eq "NULL"} { error "no instance for $pin_name" }
+  lassign [[$inst findITerm [file tail $pin_name]] getAvgXY] found x y
+  if {!$found} { lassign [$inst getLocation] x y }
+  insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin_name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clock_delay -net_name clock_delay
+}
+
+# Balance the ports' registers against the top's registers
+# A port's registers are clocked at its pin's arrival plus the port's own
+# latency. Each port pin is delayed until that meets the mean of the top's
+# registers within the tolerance. Where a port comes later, the top's branch
+# is delayed instead.
+proc balance_port_clocks {clock_name scene port_pins top_pin latency buffer_cell tolerance} {
+  set_mode [lindex [split $scene _] 0]
+  for {set round 0} {$round < 30} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [register_arrivals $clock_name $scene]
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $latency}]
+    set pin_arrivals {}
+    foreach pin_name $port_pins {
+      lappend pin_arrivals [clock_arrival_at $pin_name $clock_name $scene]
+    }
+    set latest [expr {[tcl::mathfunc::max {*}$pin_arrivals] - $target}]
+    puts [format "tree: %s round %d, target %.1f ps, pins %s" $clock_name $round $target \
+      [join [lmap arrival $pin_arrivals { format %.1f $arrival }] { }]]
+    if {$latest > $tolerance} {
+      delay_clock_pin $top_pin $buffer_cell
+      continue
+    }
+    set delayed 0
+    foreach pin_name $port_pins arrival $pin_arrivals {
+      set buffers [expr {int(($target - $arrival) / (2.0 * $tolerance))}]
+      if {$target - $arrival > $tolerance} { set buffers [expr {max($buffers, 1)}] }
+      for {set count 0} {$count < $buffers} {incr count} {
+        delay_clock_pin $pin_name $buffer_cell
+        incr delayed
+      }
+    }
+    if {$delayed == 0} {
+      puts [format "tree: %s ports balanced at %s in %d round(s), pins %.1f to %.1f ps against %.1f ps" \
+        $clock_name $scene $round [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $target]
+      set_mode func
+      return
+    }
+  }
+  error "the $clock_name ports are not balanced after 30 rounds"
+}
+
+# Delay each scheduled macro back to its planned offset at one corner
+# A macro whose branch comes out earlier than planned by more than half the
+# tolerance gets one more delay buffer ahead of its clock buffer, until none does.
+proc settle_scheduled_offsets {rows clock_name scene column buffer_cell tolerance} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 20} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [register_arrivals $clock_name $scene]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set delayed 0
+    foreach instance_name [lsort -unique [lmap row $rows { lindex $row 0 }]] {
+      set row [lsearch -inline -index 0 $rows $instance_name]
+      set pin_name $instance_name/[lindex $row 1]
+      set offset [expr {$mean - [clock_arrival_at $pin_name $clock_name $scene]}]
+      if {$offset - [lindex $row $column] > $tolerance / 2.0} {
+        set macro_buffer [[[[[$block findInst $instance_name] findITerm [lindex $row 1]] getNet] getFirstOutput] getInst]
+        delay_clock_pin [$macro_buffer getName]/A $buffer_cell
+        incr delayed
+      }
+    }
+    if {$delayed == 0} {
+      puts "tree: scheduled macros settled at $scene in $round round(s)"
+      return
+    }
+  }
+  error "the scheduled macros are not settled after 20 rounds"
+}

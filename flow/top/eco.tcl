@@ -1,0 +1,84 @@
+# Top timing ECO on the routed layout
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/top/settings.tcl
+source $flow_dir/common/checks.tcl
+source $flow_dir/common/reports.tcl
+source $flow_dir/common/tree_reports.tcl
+set_thread_count $::env(THREADS)
+
+# Read the routed top with its extracted parasitics
+source $flow_dir/common/kit_corners.tcl
+source $flow_dir/top/port_views_corners.tcl
+read_db $::env(OUT_DIR)/7_route.odb
+define_timing_scenes {func shift}
+set ::clock_tree_built 1
+read_mode_constraints {func shift}
+source $flow_dir/common/timing_setup.tcl
+read_spef $::env(OUT_DIR)/7_route.spef
+set scheduled_pins [read_scheduled_pins $flow_dir/top/scheduled_skew.csv]
+report_corner_timing "before the ECO"
+
+# Note every cell's master and place
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair the last misses on the extracted routes
+# Only cells on failing paths change, so that the rest of the routing stands.
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+
+# Unroute the nets of new, resized and moved cells
+set touched_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched_nets [$net getName] $net }
+  }
+}
+dict for {name net} $touched_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched_nets] net(s) of changed cells unrouted"
+global_route -end_incremental
+global_connect
+
+# Route the changes
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $::env(OUT_DIR)/7_eco.drc.rpt -verbose 1
+drt::check_drc -output_file $::env(OUT_DIR)/7_eco.check.rpt
+set report_file [open $::env(OUT_DIR)/7_eco.check.rpt]
+set marker_count [regexp -all -line {^\s*violation type} [read $report_file]]
+close $report_file
+puts "route: $marker_count router violation(s) after the ECO, listed in $::env(OUT_DIR)/7_eco.check.rpt"
+
+# Save the stage
+write_db $::env(OUT_DIR)/7_eco.odb
+write_def $::env(OUT_DIR)/7_eco.def
+write_verilog $::env(OUT_DIR)/7_eco.v
+
+# Time the extracted routes again
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $::env(OUT_DIR)/7_eco.spef
+read_spef $::env(OUT_DIR)/7_eco.spef
+report_tree_figures core_clk
+set offset_misses [report_scheduled_offsets $scheduled_pins core_clk $schedule_tolerance]
+report_corner_timing "after the ECO"
+report_limit_violations "after the ECO"
+report_worst_paths $::env(OUT_DIR)/7_eco.paths.rpt 10
+report_cell_mix
+if {$marker_count > 0 || $offset_misses > 0} {
+  puts "eco: FAIL, $marker_count router violation(s), $offset_misses scheduled pin(s) off plan"
+  exit 1
+}
+exit
