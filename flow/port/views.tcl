@@ -39,6 +39,30 @@ unset_case_analysis [get_ports scan_mode]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_propagated_clock [all_clocks]
 
+# Write the register clock latency of each clock
+# The top balances its own registers against the ports' registers with these
+# means, which count from the port's clock pins. Each clock is measured with
+# the muxes held on it, because scan_mode's input delay would otherwise reach
+# the registers through the muxes as data.
+set latency_file [open $::env(OUT_DIR)/wmb_port_$corner.latency w]
+foreach clock_name {core_clk ch_clk ring_clk scan_clk} select {0 0 0 1} {
+  set_case_analysis $select [get_ports scan_mode]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
+    if {[[[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getMaster] isBlock]} { continue }
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {[regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      lappend arrivals [expr {($early + $late) / 2.0}]
+    }
+  }
+  if {[llength $arrivals] == 0} { error "no register arrivals of $clock_name" }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $latency_file [format "%s %.1f" $clock_name $mean]
+  puts [format "views: %s register latency %.1f ps at %s over %d registers" $clock_name $mean $corner [llength $arrivals]]
+}
+close $latency_file
+unset_case_analysis [get_ports scan_mode]
+
 # Write the timing view
 write_timing_model -library_name wmb_port_$corner $::env(OUT_DIR)/wmb_port_$corner.lib
 puts "views: $::env(OUT_DIR)/wmb_port_$corner.lib"
