@@ -52,5 +52,8 @@ abstract = sorted(name for name in placed - drawn)
 print(f"gds: {len(placed)} cell masters placed, kept as abstracts: {' '.join(abstract)}")
 
 # Write the merged layout
-layout.write(out_file)
+# Without time stamps, so that the same layout always gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print(f"gds: wrote {out_file}")
