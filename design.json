@@ -133,6 +133,7 @@
       "+test=merge +seed=5",
       "+test=reset +seed=6",
       "+test=ring +seed=7",
+      "+test=complete +seed=10",
       "+test=random +seed=8 +verilator+rand+reset+2",
       "+test=reset +seed=9 +verilator+rand+reset+2"
     ]

@@ -199,6 +199,8 @@ module wmb_top_tb;
   int running;
   bit line_counts_exact[8];
   longint rdown_edge[bit [45:0]];
+  bit [2:0] first_opcode[bit [45:0]];
+  bit [5:0] first_cqid[bit [45:0]];
 
   // Generate the clocks, each channel at its own phase
   initial begin
@@ -280,6 +282,14 @@ module wmb_top_tb;
   always @(posedge core_clk) begin
     if (monitor_on && d2h_req_valid === 1'b1 && d2h_req_opcode == 3'd1)
       rdown_edge[d2h_req_addr] = core_cycle;
+  end
+
+  // Record the first request of every address
+  always @(posedge core_clk) begin
+    if (monitor_on && d2h_req_valid === 1'b1 && !first_opcode.exists(d2h_req_addr)) begin
+      first_opcode[d2h_req_addr] = d2h_req_opcode;
+      first_cqid[d2h_req_addr] = d2h_req_cqid;
+    end
   end
 
   // Forget the line counts of a port once its channel takes a beat
@@ -814,6 +824,19 @@ module wmb_top_tb;
     end
   endtask
 
+  // Poll LIVE until it shows a number of live buffer lines
+  task automatic wait_live(int lines, int reads, output bit [31:0] value);
+    for (int read = 0; read < reads; read++) begin
+      ring_read(0, 8'h18, value);
+      if (value[6:0] == 7'(lines)) begin
+        note($sformatf("LIVE reads %h", value));
+        return;
+      end
+      wait_core(50);
+    end
+    fail($sformatf("LIVE reads %h, not %0d live buffer lines", value, lines));
+  endtask
+
   task automatic snoop_and_wait(bit [45:0] addr, int limit, output wmb_snoop snoop);
     int cycles;
     bit [11:0] uqid;
@@ -1291,6 +1314,92 @@ module wmb_top_tb;
     flush_and_check(1);
   endtask
 
+  // Test: partial lines completed at the top while others wait for RdOwn
+  //
+  // Every write waits for its pull, so the parked full lines hold back the
+  // first requests granted after them, and the partial lines stay in
+  // WAIT_RDOWN. No buffer line is freed before the waiting lines are
+  // granted, so with lines taken in order one of the eight holds line 36.
+  // The case fails if none of them made its first request with CQID 36, so
+  // that another choice of lines cannot pass it unseen.
+  task automatic test_complete();
+    bit [45:0] completed[2];
+    bit [45:0] waiting[8];
+    int lane[2];
+    bit [31:0] value;
+    int unsigned rdowns_before;
+    bit line_36_seen;
+    set_timeouts(1, 8);
+    rdowns_before = host.rdown_count;
+
+    note("32 full lines with every write waiting for a pull");
+    host.hold_pulls = 1;
+    for (int line = 0; line < 32; line++)
+      push_full_line(line % 8, fresh_address(line % 8));
+    wait_channels();
+    wait_live(32, 20, value);
+
+    note("two partial lines to be completed, then eight more behind them");
+    for (int i = 0; i < 2; i++) begin
+      completed[i] = fresh_address(i);
+      lane[i] = random.below(8);
+      feeds[i].push(bytes.fragment(completed[i], 8 * lane[i], 8, 0));
+    end
+    wait_channels();
+    wait_live(34, 20, value);
+    for (int c = 0; c < 8; c++) begin
+      waiting[c] = fresh_address(c);
+      feeds[c].push(bytes.fragment(waiting[c], 8 * random.below(8), random.range(1, 8), 0));
+    end
+    wait_channels();
+    wait_live(42, 20, value);
+    if (host.rdown_count != rdowns_before)
+      fail("a RdOwn left while parked full lines were granted ahead of it");
+
+    note("complete one line with a partial line of its other bytes and one with a full line");
+    for (int l = 0; l < 8; l++)
+      if (l != lane[0])
+        feeds[0].push(bytes.fragment(completed[0], 8 * l, 8, 0));
+    push_full_line(1, completed[1]);
+    wait_channels();
+    wait_core(300);
+    wait_live(42, 20, value);
+    if (value[13:8] != 0)
+      fail($sformatf("LIVE shows %0d lines in OWN_WAIT before any pull", value[13:8]));
+
+    note("pull the writes");
+    host.hold_pulls = 0;
+    wait_quiet();
+
+    // Check the first request of every line at the pins
+    foreach (completed[i]) begin
+      if (!first_opcode.exists(completed[i]))
+        fail($sformatf("completed line %h made no request", completed[i]));
+      else if (first_opcode[completed[i]] != D2H_ITOMWR)
+        fail($sformatf("completed line %h made opcode %0d first, not ItoMWr", completed[i],
+                       first_opcode[completed[i]]));
+      else
+        note($sformatf("completed line %h: ItoMWr with CQID %0d", completed[i], first_cqid[completed[i]]));
+    end
+    line_36_seen = 0;
+    foreach (waiting[c]) begin
+      if (!first_opcode.exists(waiting[c])) begin
+        fail($sformatf("partial line %h made no request", waiting[c]));
+        continue;
+      end
+      if (first_cqid[waiting[c]] == 6'd36)
+        line_36_seen = 1;
+      if (first_opcode[waiting[c]] != D2H_RDOWN)
+        fail($sformatf("partial line %h made opcode %0d with CQID %0d before any RdOwn", waiting[c],
+                       first_opcode[waiting[c]], first_cqid[waiting[c]]));
+      else
+        note($sformatf("partial line %h: RdOwn with CQID %0d", waiting[c], first_cqid[waiting[c]]));
+    end
+    if (!line_36_seen)
+      fail("no waiting partial line held buffer line 36");
+    flush_and_check(1);
+  endtask
+
   // Test: merges at the top while H2D data arrives
   task automatic test_merge();
     host.go_delay_max = 6;
@@ -1633,6 +1742,7 @@ module wmb_top_tb;
       "snoop": test_snoop();
       "credit": test_credit();
       "merge": test_merge();
+      "complete": test_complete();
       "reset": test_reset();
       "ring": test_ring();
       default: fail($sformatf("unknown test %s", test_name));
