@@ -5,12 +5,14 @@ BUILD := build
 PORT_DIR := $(BUILD)/wmb_port
 TOP_DIR := $(BUILD)/wmb_top
 
-.PHONY: all ci synth synth-port synth-top equiv equiv-port equiv-top early early-port early-top check check-port check-top FORCE
-all: synth
+.PHONY: all ci signoff synth synth-port synth-top equiv equiv-port equiv-top early early-port early-top check check-port check-top FORCE
+all: handoff
 
 include tools/tools.mk
 include scripts/checks.mk
 -include flow/flow.mk
+-include scripts/layout_checks.mk
+-include flow/handoff.mk
 -include model/model.mk
 
 # Sources
@@ -93,3 +95,7 @@ equiv-placed-port: $(PORT_DIR)/3_global_place.odb
 # Continuous integration
 ci:
 	@scripts/ci.sh
+
+# Sign-off of both levels, from their sources to every check
+signoff:
+	@scripts/signoff.sh

@@ -11,7 +11,7 @@ TOP_SETTINGS := flow/top/settings.tcl
 
 .PHONY: place-port global-place-port views-port cts-port global-route-port route-port gds-port place-top global-place-top \
 	cts-top global-route-top route-top eco-top gds-top floorplan-check \
-	floorplan-check-fails floorplan-check-port floorplan-check-fails-port pictures
+	floorplan-check-fails floorplan-check-port floorplan-check-fails-port pictures pictures-routed
 
 # Run one stage: $(call layout_stage,LEVEL FOLDER,SCRIPT,SDC)
 # The log keeps every line and the console gets the project's own progress lines.
@@ -258,12 +258,18 @@ floorplan-check-fails-port: $(PORT_DIR)/4_place.odb
 		else echo "floorplan check: bad case refused as expected"; fi
 
 # Layout pictures
+# Draw one layout: $(call draw_layout,DEF,IMAGE,LOG,EXTRA_ENV)
+define draw_layout
+	@QT_QPA_PLATFORM=offscreen DEF=$(abspath $(1)) IMAGE=$(abspath $(2)) $(4) \
+		STAGE_SCRIPT=$(abspath flow/common/picture.tcl) $(OPENROAD) flow/common/run_stage.tcl < /dev/null \
+		> $(3) 2>&1 || { tail $(3); exit 1; }
+	@echo "pictures: $(2)"
+endef
+
 pictures: $(PORT_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
-	@QT_QPA_PLATFORM=offscreen DEF=$(abspath $(PORT_DIR))/4_place.def IMAGE=$(abspath $(BUILD))/wmb_port.png \
-		STAGE_SCRIPT=$(abspath flow/common/picture.tcl) $(OPENROAD) flow/common/run_stage.tcl < /dev/null \
-		> $(PORT_DIR)/picture.log 2>&1 || { tail $(PORT_DIR)/picture.log; exit 1; }
-	@QT_QPA_PLATFORM=offscreen DEF=$(abspath $(TOP_DIR))/4_place.def IMAGE=$(abspath $(BUILD))/wmb_top.png \
-		PORT_LEF=$(abspath $(PORT_DIR))/wmb_port.lef \
-		STAGE_SCRIPT=$(abspath flow/common/picture.tcl) $(OPENROAD) flow/common/run_stage.tcl < /dev/null \
-		> $(TOP_DIR)/picture.log 2>&1 || { tail $(TOP_DIR)/picture.log; exit 1; }
-	@echo "pictures: $(BUILD)/wmb_port.png $(BUILD)/wmb_top.png"
+	$(call draw_layout,$(PORT_DIR)/4_place.def,$(BUILD)/wmb_port.png,$(PORT_DIR)/picture.log)
+	$(call draw_layout,$(TOP_DIR)/4_place.def,$(BUILD)/wmb_top.png,$(TOP_DIR)/picture.log,PORT_LEF=$(abspath $(PORT_DIR))/wmb_port.lef)
+
+pictures-routed: $(PORT_DIR)/8_final.odb $(TOP_DIR)/8_final.odb
+	$(call draw_layout,$(PORT_DIR)/8_final.def,$(BUILD)/wmb_port_route.png,$(PORT_DIR)/picture_route.log)
+	$(call draw_layout,$(TOP_DIR)/8_final.def,$(BUILD)/wmb_top_route.png,$(TOP_DIR)/picture_route.log,PORT_LEF=$(abspath $(PORT_DIR))/wmb_port.lef)

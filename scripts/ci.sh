@@ -6,30 +6,16 @@ cd "$(dirname "$0")/.."
 threads=${THREADS:-4}
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=""
-
-# Run one step and count it
-step() {
-    local name=$1
-    shift
-    echo "ci: $name"
-    if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "ci: $name passed"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "ci: $name FAILED, last lines of $out/$name.log:"
-        tail -25 "$out/$name.log"
-    fi
-    grep -E "^SIGNOFF|^(check|floorplan check|  FAIL|\[.*Verdict)" "$out/$name.log" | tail -12
-}
+prefix=ci
+source scripts/steps.sh
 
 # Check the sources of both levels
 step port-function signoff run signoff/wmb_port.toml -j "$threads" --only lock,design,bench,mutants --out "$out/port-function"
 step top-function signoff run signoff/wmb_top.toml -j "$((threads * 2))" --only lock,design,bench,mutants --out "$out/top-function"
+
+# Measure line and branch coverage of both levels
+step port-coverage signoff run signoff/wmb_port.toml -j "$threads" --only coverage --out "$out/port-coverage"
+step top-coverage signoff run signoff/wmb_top.toml -j "$threads" --only coverage --out "$out/top-coverage"
 
 # Place the port
 step port-global-place make global-place-port THREADS="$threads"
@@ -43,6 +29,11 @@ step top-synthesis make synth-top THREADS="$threads"
 step port-views make views-port VIEW_STAGE=4_place THREADS="$threads"
 step top-early signoff run signoff/wmb_top.toml -j "$threads" --early build/wmb_top/synth.v --out "$out/top-early"
 
-echo "ci: failed steps:${failures:- none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+# Run the project's own simulation checks on the RTL and the placed port
+step xcheck-port make xcheck-port THREADS="$threads"
+step xcheck-top make xcheck-top THREADS="$threads"
+step xcheck-refuses make xcheck-fails THREADS="$threads"
+step scan-shift-port make scan-shift-port PORT_SCAN_NETLIST=build/wmb_port/4_place.v THREADS="$threads"
+step scan-shift-refuses make scan-shift-fails-port PORT_SCAN_NETLIST=build/wmb_port/4_place.v THREADS="$threads"
+
+finish_steps

@@ -93,13 +93,13 @@ flat-timing-shell-port:
 TOP_SHIFT_SDC ?= constraints/wmb_top.shift.sdc
 TOP_PLACED_DB ?= $(TOP_DIR)/4_place.odb
 TOP_TIMING = SDC=$(abspath $(TOP_SDC)) SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) OUT_DIR=$(abspath $(TOP_CHECKS))
-TOP_LAYOUT = SCOPE=top DB=$(abspath $(TOP_DIR))/8_final.odb SPEF=$(abspath $(TOP_DIR))/7_route.spef \
+TOP_LAYOUT = SCOPE=top DB=$(abspath $(TOP_DIR))/8_final.odb SPEF=$(abspath $(TOP_DIR))/7_eco.spef \
 	PORT_VIEWS=$(abspath $(PORT_DIR)) $(TOP_TIMING)
 TOP_CELL_MIX = SCOPE=top DB=$(abspath $(TOP_DIR))/8_final.odb \
-	HOLD_LOGS="$(foreach stage,$(LAYOUT_REPAIR_STAGES),$(abspath $(TOP_DIR))/$(stage).log)"
+	HOLD_LOGS="$(foreach stage,$(LAYOUT_REPAIR_STAGES) eco,$(abspath $(TOP_DIR))/$(stage).log)"
 HIERARCHY_TIMING = SCOPE=hierarchy DESIGN=wmb_top \
 	NETLISTS="$(abspath $(PORT_DIR))/8_final.v $(abspath $(TOP_DIR))/8_final.v" \
-	SPEF=$(abspath $(TOP_DIR))/7_route.spef PARTITION_SPEFS=u_port*=$(abspath $(PORT_DIR))/7_route.spef \
+	SPEF=$(abspath $(TOP_DIR))/7_eco.spef PARTITION_SPEFS=u_port*=$(abspath $(PORT_DIR))/7_route.spef \
 	CHECK_DIR=$(abspath $(TOP_CHECKS)) $(TOP_TIMING)
 
 # Top and hierarchy checks

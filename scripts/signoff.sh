@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Sign-off of both levels
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+out=build/signoff-steps
+mkdir -p "$out"
+prefix=signoff
+pending_file=signoff/pending
+source scripts/steps.sh
+
+# Build both levels to their hand-off views
+step build make handoff THREADS="$threads"
+
+# Sign off the port and run its own checks
+step port-signoff signoff run signoff/wmb_port.toml -j "$threads"
+step scan_shift_port make scan-shift-port THREADS="$threads"
+step xcheck_port make xcheck-port THREADS="$threads"
+step layout_checks_port make -k layout-checks-port THREADS="$threads"
+
+# Sign off the top and run its own checks
+step top-signoff signoff run signoff/wmb_top.toml -j "$threads"
+step scan_shift_top make scan-shift-top THREADS="$threads"
+step xcheck_top make xcheck-top THREADS="$threads"
+step clock_tree_top make clock-tree-top THREADS="$threads"
+step clock_tree_hierarchy make clock-tree-hierarchy THREADS="$threads"
+step clock_slew_top make clock-slew-top THREADS="$threads"
+step cell_mix_top make cell-mix-top THREADS="$threads"
+step channels_top make channels-top THREADS="$threads"
+step flat_timing make flat-timing THREADS="$threads"
+
+# See every check refuse its bad case
+step checks_refuse make -k scan-shift-fails-port xcheck-fails layout-checks-fail-port THREADS="$threads"
+
+finish_steps

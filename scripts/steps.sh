@@ -1,0 +1,37 @@
+# Counted steps for the CI and sign-off scripts
+
+passed=0
+failed=0
+open=0
+failures=""
+open_items=""
+
+# Run one step and count it
+# A step that fails while its name stands in signoff/pending counts as open.
+step() {
+    local name=$1
+    shift
+    echo "$prefix: $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "$prefix: $name passed"
+    elif [ -n "${pending_file:-}" ] && grep -q "^$name  " "$pending_file"; then
+        open=$((open + 1))
+        open_items="$open_items $name"
+        echo "$prefix: $name failed, open in $pending_file"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "$prefix: $name FAILED, last lines of $out/$name.log:"
+        tail -25 "$out/$name.log"
+    fi
+    grep -E "^SIGNOFF|^(PASS|FAIL) |^(check|floorplan check|  FAIL|\[.*Verdict)|: (PASS|FAIL)" "$out/$name.log" | tail -12
+}
+
+# Print the count and fail on any step that is not open
+finish_steps() {
+    echo "$prefix: failed steps:${failures:- none}"
+    [ "$open" -eq 0 ] || echo "$prefix: open steps:$open_items"
+    echo "$passed passed, $failed failed, $open open"
+    [ "$failed" -eq 0 ]
+}
