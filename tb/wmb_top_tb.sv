@@ -199,6 +199,7 @@ module wmb_top_tb;
   int running;
   bit line_counts_exact[8];
   longint rdown_edge[bit [45:0]];
+  longint evict_edge[bit [45:0]];
   bit [2:0] first_opcode[bit [45:0]];
   bit [5:0] first_cqid[bit [45:0]];
 
@@ -282,6 +283,12 @@ module wmb_top_tb;
   always @(posedge core_clk) begin
     if (monitor_on && d2h_req_valid === 1'b1 && d2h_req_opcode == 3'd1)
       rdown_edge[d2h_req_addr] = core_cycle;
+  end
+
+  // Record the edge of every DirtyEvict
+  always @(posedge core_clk) begin
+    if (monitor_on && d2h_req_valid === 1'b1 && d2h_req_opcode == D2H_DIRTY_EVICT)
+      evict_edge[d2h_req_addr] = core_cycle;
   end
 
   // Record the first request of every address
@@ -1400,6 +1407,160 @@ module wmb_top_tb;
     flush_and_check(1);
   endtask
 
+  // Test: merges that fill owned lines while later lines wait
+  //
+  // Two partial lines make their RdOwn, and the host holds back their GO and
+  // data. Parked full lines then hold eight partial lines in WAIT_RDOWN as in
+  // the complete run, one of them in buffer line 36. Merges fill the masks
+  // of both owned lines, which must still wait in OWN_WAIT for their GO and
+  // data. One must answer a snoop after its GO with RspIFwdM once its data
+  // arrives, and the other must make its DirtyEvict after its GO and data.
+  task automatic test_owned();
+    bit [45:0] owned[2];
+    wmb_host_request owned_request[2];
+    bit [45:0] waiting[8];
+    int lane;
+    bit [31:0] value;
+    int unsigned rdowns_before;
+    int unsigned writes_before;
+    bit [11:0] uqid;
+    wmb_snoop snoop;
+    longint released;
+    int cycles;
+    bit line_36_seen;
+    set_timeouts(1, 8);
+    rdowns_before = host.rdown_count;
+
+    note("two partial lines make their RdOwn with their GO and data held");
+    for (int i = 0; i < 2; i++) begin
+      owned[i] = fresh_address(i);
+      host.hold_go_of[owned[i]] = 1;
+      host.hold_data_of[owned[i]] = 1;
+    end
+    lane = random.below(8);
+    feeds[0].push(bytes.fragment(owned[0], 8 * lane, 8, 0));
+    feeds[1].push(bytes.fragment(owned[1], 8 * random.below(8), random.range(1, 8), 0));
+    for (int i = 0; i < 2; i++) begin
+      wait_rdown(owned[i], 2000);
+      if (!host.rdown_of.exists(owned[i]))
+        return;
+      owned_request[i] = host.by_cqid[host.rdown_of[owned[i]]];
+      note($sformatf("owned line %h: RdOwn with CQID %0d", owned[i], owned_request[i].cqid));
+    end
+
+    note("32 full lines with every write waiting for a pull, then eight partial lines");
+    host.hold_pulls = 1;
+    for (int line = 0; line < 32; line++)
+      push_full_line(line % 8, fresh_address(line % 8));
+    wait_channels();
+    wait_live(34, 20, value);
+    for (int c = 0; c < 8; c++) begin
+      waiting[c] = fresh_address(c);
+      feeds[c].push(bytes.fragment(waiting[c], 8 * random.below(8), random.range(1, 8), 0));
+    end
+    wait_channels();
+    wait_live(42, 20, value);
+    if (host.rdown_count != rdowns_before + 2)
+      fail("a RdOwn left while parked full lines were granted ahead of it");
+
+    note("fill one owned mask with a partial line of its other bytes and the other with a full line");
+    writes_before = host.write_count;
+    for (int l = 0; l < 8; l++)
+      if (l != lane)
+        feeds[0].push(bytes.fragment(owned[0], 8 * l, 8, 0));
+    push_full_line(1, owned[1]);
+    wait_channels();
+    wait_core(300);
+    wait_live(42, 20, value);
+    if (value[13:8] != 2)
+      fail($sformatf("LIVE shows %0d lines in OWN_WAIT, not the 2 owned lines", value[13:8]));
+    if (host.write_count != writes_before)
+      fail($sformatf("%0d writes left while every pull was held", host.write_count - writes_before));
+
+    // The held pulls leave the block its last data credit for the snoop's data.
+    note("snoop the owned line after its GO, before its data");
+    host.hold_go_of.delete(owned[1]);
+    cycles = 0;
+    while (owned_request[1].go_edge < 0 && cycles < 400) begin
+      wait_core(1);
+      cycles++;
+    end
+    if (owned_request[1].go_edge < 0)
+      fail($sformatf("the host sent no GO for %h", owned[1]));
+    wait_core(5);
+    uqid = host.next_uqid;
+    host.snoop_queue.push_back(owned[1]);
+    snoop = null;
+    cycles = 0;
+    while (snoop == null && cycles < 100) begin
+      wait_core(1);
+      cycles++;
+      if (host.snoops.exists(uqid))
+        snoop = host.snoops[uqid];
+    end
+    if (snoop == null) begin
+      fail($sformatf("the snoop of %h was never sent", owned[1]));
+      return;
+    end
+    wait_core(60);
+    if (snoop.answered) begin
+      fail($sformatf("the snoop of %h was answered before the line's data", owned[1]));
+      host.hold_data_of.delete(owned[1]);
+    end
+    else begin
+      host.hold_data_of.delete(owned[1]);
+      cycles = 0;
+      while (!snoop.answered && cycles < 400) begin
+        wait_core(1);
+        cycles++;
+      end
+      if (!snoop.answered)
+        fail($sformatf("the snoop of %h was not answered after its data", owned[1]));
+      else if (snoop.forwarded)
+        note($sformatf("snoop of %h answered RspIFwdM %0d cycles after its data", owned[1],
+                       core_cycle - owned_request[1].data_edge));
+    end
+
+    note("release the pulls and the other owned line's GO and data");
+    host.hold_pulls = 0;
+    host.hold_go_of.delete();
+    host.hold_data_of.delete();
+    released = core_cycle;
+    while (!evict_edge.exists(owned[0]) && core_cycle - released < 2000)
+      wait_core(1);
+    if (!evict_edge.exists(owned[0]))
+      fail($sformatf("owned line %h made no DirtyEvict in the 2000 cycles after its GO and data were released",
+                     owned[0]));
+    else
+      note($sformatf("owned line %h: DirtyEvict with CQID %0d, %0d cycles after its GO and data", owned[0],
+                     owned_request[0].cqid, evict_edge[owned[0]] -
+                     (owned_request[0].go_edge > owned_request[0].data_edge ?
+                      owned_request[0].go_edge : owned_request[0].data_edge)));
+    wait_quiet();
+
+    // Check the first request of every line at the pins
+    foreach (owned[i])
+      if (first_opcode[owned[i]] != D2H_RDOWN)
+        fail($sformatf("owned line %h made opcode %0d first, not RdOwn", owned[i], first_opcode[owned[i]]));
+    line_36_seen = 0;
+    foreach (waiting[c]) begin
+      if (!first_opcode.exists(waiting[c])) begin
+        fail($sformatf("partial line %h made no request", waiting[c]));
+        continue;
+      end
+      if (first_cqid[waiting[c]] == 6'd36)
+        line_36_seen = 1;
+      if (first_opcode[waiting[c]] != D2H_RDOWN)
+        fail($sformatf("partial line %h made opcode %0d with CQID %0d before any RdOwn", waiting[c],
+                       first_opcode[waiting[c]], first_cqid[waiting[c]]));
+      else
+        note($sformatf("partial line %h: RdOwn with CQID %0d", waiting[c], first_cqid[waiting[c]]));
+    end
+    if (!line_36_seen)
+      fail("no waiting partial line held buffer line 36");
+    flush_and_check(1);
+  endtask
+
   // Test: merges at the top while H2D data arrives
   task automatic test_merge();
     host.go_delay_max = 6;
@@ -1743,6 +1904,7 @@ module wmb_top_tb;
       "credit": test_credit();
       "merge": test_merge();
       "complete": test_complete();
+      "owned": test_owned();
       "reset": test_reset();
       "ring": test_ring();
       default: fail($sformatf("unknown test %s", test_name));
