@@ -111,7 +111,7 @@ Timing at the boundary
      - 5 ns in and out
      - ``scan_clk``
 
-Every output of the block is driven from a flip-flop, except ``scan_out`` in shift mode. In functional mode ``scan_mode`` and ``scan_en`` must be held at 0.
+Every output of the block is driven from a flip-flop, except ``scan_out``, whose chains 0 to 31 leave through an AND gate with ``scan_en`` and are low outside shift. In functional mode ``scan_mode`` and ``scan_en`` must be held at 0.
 
 Power
 -----

@@ -205,7 +205,7 @@ Channel ``N`` runs from 0 to 7. All host signals are in the ``core_clk`` domain.
    * - ``scan_out``
      - out
      - 36
-     - chain outputs, numbered as ``scan_in``
+     - chain outputs, numbered as ``scan_in``; chains 0 to 31 are low while ``scan_en`` is low
 
 Ports of ``wmb_port``
 ---------------------
@@ -265,7 +265,7 @@ The port partition has the channel signals without the number, and ``scan_in[3:0
      - 4
      - the port's chains
 
-Every output of both levels is driven from a flip-flop, except ``scan_out`` in shift mode.
+Every output of both levels is driven from a flip-flop, except ``scan_out``. At the top, chains 0 to 31 leave through an AND gate with ``scan_en``.
 
 Latency
 -------

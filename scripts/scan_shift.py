@@ -21,6 +21,7 @@ TOKEN = re.compile(r"""
 SCAN_FLOP = re.compile(r"SDFH")
 BUFFER = re.compile(r"BUF")
 INVERTER = re.compile(r"INV")
+AND_GATE = re.compile(r"AND2x")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|SL|R)$")
 
 
@@ -256,6 +257,26 @@ class Connectivity:
             if direction == "output" and port == "scan_out":
                 self.output_ports.update(expand(module, port))
 
+        # Find the nets that carry scan_en through buffers
+        # A chain may leave through an AND gate with the shift enable, which
+        # passes it while the chains shift.
+        self.inputs = {}
+        for name, (cell, pins) in module.instances.items():
+            for pin, nets in pins.items():
+                if library[cell].ports.get(pin) == "input" and len(nets) == 1:
+                    self.inputs.setdefault(name, {})[pin] = nets[0]
+        self.enable_nets = set()
+        frontier = ["scan_en"] if "scan_en" in module.ports else []
+        while frontier:
+            net = frontier.pop()
+            if net in self.enable_nets:
+                continue
+            self.enable_nets.add(net)
+            frontier.extend(self.aliases.get(net, []))
+            for name, pin in self.sinks.get(net, []):
+                if BUFFER.match(module.instances[name][0]) and pin == "A":
+                    frontier.append(self.outputs[name]["Y"])
+
     def follow(self, net):
         """Scan inputs and outputs reached from net through buffers and inverters"""
         found = []
@@ -280,6 +301,10 @@ class Connectivity:
                     frontier.append((self.outputs[name]["Y"], inversions + 1))
                 elif BUFFER.match(cell) and pin == "A":
                     frontier.append((self.outputs[name]["Y"], inversions))
+                elif AND_GATE.match(cell) and pin in ("A", "B"):
+                    other = self.inputs[name].get("B" if pin == "A" else "A")
+                    if other in self.enable_nets:
+                        frontier.append((self.outputs[name]["Y"], inversions))
         return found
 
 

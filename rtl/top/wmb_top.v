@@ -183,6 +183,13 @@ module wmb_top (
     // Keep the top chains for the layout
     assign scan_out[35:32] = 4'd0;
 
+    // Gate the ports' chain outputs with the shift enable
+    // Outside shift they stay low, so the wires from the far ports to the west
+    // pins carry no functional path.
+    wire [31:0] port_scan_out;
+
+    assign scan_out[31:0] = port_scan_out & {32{scan_en}};
+
     // Register ring node
     wire        reg_valid;
     wire        reg_write;
@@ -252,7 +259,7 @@ module wmb_top (
         .scan_mode      (scan_mode),
         .scan_en        (scan_en),
         .scan_in        (scan_in[3:0]),
-        .scan_out       (scan_out[3:0])
+        .scan_out       (port_scan_out[3:0])
     );
 
     wmb_port u_port1 (
@@ -290,7 +297,7 @@ module wmb_top (
         .scan_mode      (scan_mode),
         .scan_en        (scan_en),
         .scan_in        (scan_in[7:4]),
-        .scan_out       (scan_out[7:4])
+        .scan_out       (port_scan_out[7:4])
     );
 
     wmb_port u_port2 (
@@ -328,7 +335,7 @@ module wmb_top (
         .scan_mode      (scan_mode),
         .scan_en        (scan_en),
         .scan_in        (scan_in[11:8]),
-        .scan_out       (scan_out[11:8])
+        .scan_out       (port_scan_out[11:8])
     );
 
     wmb_port u_port3 (
@@ -366,7 +373,7 @@ module wmb_top (
         .scan_mode      (scan_mode),
         .scan_en        (scan_en),
         .scan_in        (scan_in[15:12]),
-        .scan_out       (scan_out[15:12])
+        .scan_out       (port_scan_out[15:12])
     );
 
     wmb_port u_port4 (
@@ -404,7 +411,7 @@ module wmb_top (
         .scan_mode      (scan_mode),
         .scan_en        (scan_en),
         .scan_in        (scan_in[19:16]),
-        .scan_out       (scan_out[19:16])
+        .scan_out       (port_scan_out[19:16])
     );
 
     wmb_port u_port5 (
@@ -442,7 +449,7 @@ module wmb_top (
         .scan_mode      (scan_mode),
         .scan_en        (scan_en),
         .scan_in        (scan_in[23:20]),
-        .scan_out       (scan_out[23:20])
+        .scan_out       (port_scan_out[23:20])
     );
 
     wmb_port u_port6 (
@@ -480,7 +487,7 @@ module wmb_top (
         .scan_mode      (scan_mode),
         .scan_en        (scan_en),
         .scan_in        (scan_in[27:24]),
-        .scan_out       (scan_out[27:24])
+        .scan_out       (port_scan_out[27:24])
     );
 
     wmb_port u_port7 (
@@ -518,7 +525,7 @@ module wmb_top (
         .scan_mode      (scan_mode),
         .scan_en        (scan_en),
         .scan_in        (scan_in[31:28]),
-        .scan_out       (scan_out[31:28])
+        .scan_out       (port_scan_out[31:28])
     );
 
     // Registers
