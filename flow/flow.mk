@@ -11,7 +11,7 @@ TOP_SETTINGS := flow/top/settings.tcl
 
 .PHONY: place-port global-place-port views-port cts-port global-route-port route-port gds-port place-top global-place-top \
 	cts-top global-route-top route-top eco-top gds-top floorplan-check \
-	floorplan-check-fails floorplan-check-port floorplan-check-fails-port pictures pictures-routed
+	floorplan-check-fails floorplan-check-port floorplan-check-fails-port freeze-check-fails pictures pictures-routed
 
 # Run one stage: $(call layout_stage,LEVEL FOLDER,SCRIPT,SDC)
 # The log keeps every line and the console gets the project's own progress lines.
@@ -256,6 +256,21 @@ floorplan-check-fails-port: $(PORT_DIR)/4_place.odb
 	@$(call check_floorplan,wmb_port,$(PORT_DIR)/4_place.def,tests/cases/wmb_port_bad_settings.tcl,$(PORT_DIR)/check_floorplan_port_bad.log); \
 		if [ $$status -eq 0 ]; then echo "floorplan check: bad case passed, which is a fault"; exit 1; \
 		else echo "floorplan check: bad case refused as expected"; fi
+
+# Frozen outline check
+# freeze-check-fails passes only when the port's floorplan refuses a frozen outline that the
+# netlist does not give.
+FREEZE_CHECK_DIR := $(BUILD)/freeze_check
+
+freeze-check-fails: $(PORT_DIR)/synth.v
+	@mkdir -p $(FREEZE_CHECK_DIR)
+	@OUT_DIR=$(abspath $(FREEZE_CHECK_DIR)) NETLIST=$(abspath $(PORT_DIR))/synth.v SDC=$(abspath $(PORT_SDC)) \
+		SETTINGS_OVERRIDE=$(abspath tests/cases/wmb_port_moved_outline.tcl) STAGE_SCRIPT=$(abspath flow/port/floorplan.tcl) \
+		$(PNR) flow/common/run_stage.tcl < /dev/null > $(FREEZE_CHECK_DIR)/floorplan.log 2>&1; status=$$?; \
+		grep -E '^floorplan: FAIL' $(FREEZE_CHECK_DIR)/floorplan.log; \
+		if [ $$status -ne 0 ] && grep -q '^floorplan: FAIL, the netlist gives' $(FREEZE_CHECK_DIR)/floorplan.log; then \
+			echo "freeze check: moved outline refused as expected"; \
+		else echo "freeze check: moved outline was not refused, which is a fault"; exit 1; fi
 
 # Layout pictures
 # Draw one layout: $(call draw_layout,DEF,IMAGE,LOG,EXTRA_ENV)

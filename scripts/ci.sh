@@ -22,6 +22,7 @@ step port-global-place make global-place-port THREADS="$threads"
 step port-equivalence make equiv-placed-port THREADS="$threads"
 step port-floorplan make floorplan-check-port THREADS="$threads"
 step floorplan-check-refuses make floorplan-check-fails-port THREADS="$threads"
+step freeze-check-refuses make freeze-check-fails THREADS="$threads"
 
 # Hold the constraints of both levels to the limits
 step port-early signoff run signoff/wmb_port.toml -j "$threads" --early build/wmb_port/3_global_place.def --out "$out/port-early"

@@ -31,6 +31,6 @@ step channels_top make channels-top THREADS="$threads"
 step flat_timing make flat-timing THREADS="$threads"
 
 # See every check refuse its bad case
-step checks_refuse make -k scan-shift-fails-port xcheck-fails layout-checks-fail-port THREADS="$threads"
+step checks_refuse make -k scan-shift-fails-port xcheck-fails layout-checks-fail-port freeze-check-fails THREADS="$threads"
 
 finish_steps

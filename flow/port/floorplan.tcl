@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/port/settings.tcl
+if {[info exists ::env(SETTINGS_OVERRIDE)]} { source $::env(SETTINGS_OVERRIDE) }
 source $flow_dir/common/checks.tcl
 set_thread_count $::env(THREADS)
 
@@ -53,6 +54,16 @@ set die_width [expr {$width_step * round(($core_width + 2 * $core_margin) / $wid
 set die_height [expr {$height_step * round(($core_height + 2 * $core_margin) / $height_step)}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
   $die_width $die_height [expr {$die_width - 2 * $core_margin}] [expr {$die_height - 2 * $core_margin}]]
+
+# Hold the outline to the one frozen with the RTL
+# After RTL freeze a netlist that moves the outline stops here, because the
+# top's floorplan and the hand-off views rest on it.
+lassign $frozen_die frozen_width frozen_height
+if {abs($die_width - $frozen_width) > 0.0005 || abs($die_height - $frozen_height) > 0.0005} {
+  puts [format "floorplan: FAIL, the netlist gives a %.3f x %.3f um die, not the frozen %.3f x %.3f um" \
+    $die_width $die_height $frozen_width $frozen_height]
+  exit 1
+}
 
 # Make rows and tracks
 initialize_floorplan -site asap7sc7p5t \

@@ -4,6 +4,7 @@
 set utilization_target 0.56
 set aspect_ratio 1.6
 set long_side_floor 116.0
+set frozen_die {80.352 127.440}
 set core_margin 1.08
 set macro_halo 2.0
 set row_piece_floor 14.0
