@@ -298,28 +298,32 @@ The long side must be at least 116 um, because four 28 um merge macros with thei
 Die and spine
 ~~~~~~~~~~~~~
 
-.. list-table::
+.. list-table:: Top outline as built (run 007)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Size
-   * - four ports and three channels of 12 um
-     - 4 × 81 + 3 × 12 = 360 um
-   * - east column
-     - 40 um
+   * - four ports and three channels of 6.5 um
+     - 4 × 80.4 + 3 × 6.5 = 341 um
+   * - east column of 60 um, the channel before it and the two side margins
+     - 70.7 um
    * - die width
-     - 400 um
+     - 411.7 um
    * - two port rows
-     - 2 × 130 = 260 um
-   * - spine, largest planned height
-     - 70 um
-   * - die height
-     - 330 um
+     - 2 × 127.4 = 254.9 um
+   * - spine
+     - 84.2 um
+   * - row strips at the north and south die edges
+     - 2 × 5.4 um
+   * - die height, with a 2.16 um margin on each side
+     - 354.2 um
 
-The spine's height is set by the line bus's global routing. Only one line bus (624 signals) runs along any cut of the spine. At half of the tracks of M4 (0.048 um pitch) and M6 (0.064 um pitch), the two horizontal layers above the cells carry 18.2 wires per um of height, so the bus needs 34 um. The spine starts at 40 um and grows, up to 70 um, until global routing shows no overflow. The die is sized for 70 um so that it does not change when the spine grows.
+The spine's height is set by the line bus's global routing. The RTL selects the line along the spine from west to east, so that only one line bus (623 signals) would cross any cut, and at half of the tracks of M4 and M6 that bus needs 34 um. Synthesis merges the eight-way selection into one tree, which the placer puts at the east end beside the line register, so the buses of the western ports run the length of the spine. With a 56 um spine the router counted 4,951 nets across the middle cut against 3,919 tracks. The spine is therefore 84.24 um, at which global routing finishes without overflow, and the die is 24 um taller than planned. Keeping the selection stages apart through synthesis would let the spine shrink toward its planned 40 to 70 um. This is not done.
 
-The channels between neighbouring ports are 12 um wide, the requirement's maximum. They carry no signals, because every port signal leaves through the port's outer or inner edge. The tracker, the line buffer macros and the host-side pipeline sit at the spine's east end next to the column.
+A strip of rows 5.4 um high runs between each port row and its die edge. It holds the buffers of the channel pins and their hold repair next to the pins. Without it those buffers were legalized in the spine, and their wires along the die edge overflowed global routing.
+
+The channels between neighbouring ports are 6.5 um wide, within the requirement's maximum of 12 um. They carry no signals, because every port signal leaves through the port's outer or inner edge. Each channel pin stands on the die edge straight over its port's pin. The tracker, the line buffer macros and the host-side pipeline sit at the spine's east end next to the column.
 
 Pin edges
 ~~~~~~~~~
@@ -422,7 +426,14 @@ The macros' typical view gives every input 50 ps of hold at FF, 55 ps with the d
 
 The clock tree therefore takes every macro clock pin off its branch early, at both levels (the tag, valid and merge macros in the port and the line buffer at the top). The offset is about 35 ps at FF, which meets the macro inputs' hold without padding. It is made of clock buffers left out of the macros' branch, whose delay grows about 2.1 times from FF to SS, so the same offset is about 75 ps at SS, where it adds to the read side's setup.
 
+The top's register tree is deeper than a port's, so each line buffer macro gets delay buffers of its own after the tree is built, until its offset at SS is near its plan. The top plans 80 ps at SS and 50 ps at FF, because the register tree's delay grows less from FF to SS than the port's.
+
 Every scheduled pin is listed with its reason and its planned offset at each corner. The list is a hand-off view and is checked within 20 ps of plan after routing. Scan chains are ordered by clock group and placement, so that no shift path joins an early macro group to a late flip-flop.
+
+Clock distribution at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports' clock pins hang on the root nets of ``core_clk`` and ``ring_clk`` ahead of the top's clock muxes, so a port's registers are clocked at its pin's arrival plus the port's own register latency. The port's views carry that latency at each corner. After the tree is built, each top clock mux is moved up to the first buffer of its root net, and each port's clock pin gets delay buffers until its registers meet the mean of the top's registers at SS within 20 ps. The ring tree at the top is delayed to the core tree, because in shift mode ``scan_clk`` runs through both. ``scan_clk`` gets a root buffer at its pin, one buffer ahead of each port and one ahead of the two top muxes, repeaters on its long wires, and the same balancing in shift mode. Each channel clock has one sink, its port's ``ch_clk`` pin, and gets one buffer in the row strip under its pin.
 
 Skew, insertion and cell limits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,7 +459,7 @@ Skew, insertion and cell limits
      - 250 ps from the top root to a port clock pin
    * - scheduled offset per clock pin
      - 150 ps
-     - 35 ps at FF and 75 ps at SS planned
+     - planned 75 ps at SS and 35 ps at FF in a port, 80 ps and 50 ps at the top
    * - hold buffers, share of cell area at each level
      - under 8 %
      -

@@ -27,6 +27,13 @@ lib = { slow = "build/wmb_port/wmb_port_SS.lib", typical = "build/wmb_port/wmb_p
 # Crossings
 # Each port checks its own crossings in its own configuration, so these cover the top's own logic.
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "ch*_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.ring_rst_n", "u_port*.ch_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets into the port partitions, each taken into its own clock by the port's two-flop reset synchronizer, which the port's own run checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
@@ -52,3 +59,14 @@ reason = "the flip-flops are swapped for scan flip-flops and stitched into chain
 synth = "build/wmb_top/synth.v"
 def = "build/wmb_top/8_final.def"
 gds = "build/wmb_top/8_final.gds"
+
+# Generated views
+[[rebuilt]]
+committed = "signoff/wmb_top.power.toml"
+built = "build/wmb_top/power_sources.toml"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["h2d_req_opcode*"]
+reason = "the top answers every snoop alike, so the snoop opcode is not read"

@@ -30,7 +30,9 @@ proc read_constraints {path {mode ""}} {
 # The router's timer takes every pin of a hardened block's view as unclocked
 # or unconstrained once one of its clock pins is held by case analysis, as the
 # top holds the ports' clocks of the other mode. Those block pins are counted
-# and left to sign-off's own check, which reads the same views.
+# and left to sign-off's own check, which reads the same views. An input that
+# drives nothing, such as the snoop opcode that the top handles alike, ends no
+# path and is counted too.
 proc check_constrained {} {
   set report $::env(OUT_DIR)/check_setup.rpt
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
@@ -40,6 +42,7 @@ proc check_constrained {} {
   set block [ord::get_db_block]
   set faults {}
   set block_pins 0
+  set unloaded_inputs 0
   set heading ""
   set listed 0
   foreach line [concat [split $setup_log \n] {{}}] {
@@ -57,8 +60,13 @@ proc check_constrained {} {
     incr listed
     set instance_name [file dirname $pin_name]
     set inst [expr {$instance_name eq "." ? "NULL" : [$block findInst $instance_name]}]
+    set unloaded_input [expr {$instance_name eq "." && [llength [get_ports -quiet $pin_name]] == 1
+      && [get_property [get_ports $pin_name] direction] eq "input"
+      && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_ports $pin_name]]]] == 0}]
     if {$inst ne "NULL" && [[$inst getMaster] getName] eq "wmb_port"} {
       incr block_pins
+    } elseif {$unloaded_input} {
+      incr unloaded_inputs
     } else {
       lappend faults "$heading $pin_name"
     }
@@ -67,7 +75,7 @@ proc check_constrained {} {
     puts "check endpoints: FAIL, [llength $faults] fault(s), first [lindex $faults 0] (listed in $report)"
     exit 1
   }
-  puts "check endpoints: pass, every endpoint constrained and clocked ($block_pins port partition pins left to sign-off)"
+  puts "check endpoints: pass, every endpoint constrained and clocked ($block_pins port partition pins left to sign-off, $unloaded_inputs input(s) driving nothing)"
 }
 
 # Refuse illegal macro placement

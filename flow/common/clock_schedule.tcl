@@ -128,8 +128,10 @@ proc balance_port_clocks {clock_name scene port_pins top_pin latency buffer_cell
 }
 
 # Delay each scheduled macro back to its planned offset at one corner
-# A macro whose branch comes out earlier than planned by more than half the
-# tolerance gets one more delay buffer ahead of its clock buffer, until none does.
+# A macro whose branch comes out earlier than a quarter of the tolerance under
+# its plan gets one more delay buffer ahead of its clock buffer, until none
+# does. The aim is under the plan, because routing moved the top's offsets
+# about 15 ps further from the register mean at SS.
 proc settle_scheduled_offsets {rows clock_name scene column buffer_cell tolerance} {
   set block [ord::get_db_block]
   for {set round 0} {$round < 20} {incr round} {
@@ -141,7 +143,7 @@ proc settle_scheduled_offsets {rows clock_name scene column buffer_cell toleranc
       set row [lsearch -inline -index 0 $rows $instance_name]
       set pin_name $instance_name/[lindex $row 1]
       set offset [expr {$mean - [clock_arrival_at $pin_name $clock_name $scene]}]
-      if {$offset - [lindex $row $column] > $tolerance / 2.0} {
+      if {$offset - [lindex $row $column] > -$tolerance / 4.0} {
         set macro_buffer [[[[[$block findInst $instance_name] findITerm [lindex $row 1]] getNet] getFirstOutput] getInst]
         delay_clock_pin [$macro_buffer getName]/A $buffer_cell
         incr delayed
@@ -153,4 +155,34 @@ proc settle_scheduled_offsets {rows clock_name scene column buffer_cell toleranc
     }
   }
   error "the scheduled macros are not settled after 20 rounds"
+}
+
+# Delay a clock's tree to another clock's register mean
+# In shift mode scan_clk runs through every tree, so a short tree behind its
+# mux would lead the long one by the difference. Buffers at the mux's root
+# buffer delay the short tree until it is within the tolerance.
+proc delay_tree_to {mux_name clock_name reference_clock scene buffer_cell tolerance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set roots {}
+  foreach iterm [[[[$block findInst $mux_name] findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} { lappend roots [$iterm getInst] }
+  }
+  if {[llength $roots] != 1} { error "$mux_name drives [llength $roots] cells, expected the root buffer alone" }
+  set root [lindex $roots 0]
+  lassign [$root getLocation] x y
+  for {set count 0} {$count <= 16} {incr count} {
+    estimate_parasitics -placement
+    set reference [register_arrivals $reference_clock $scene]
+    set arrivals [register_arrivals $clock_name $scene]
+    set lead [expr {[tcl::mathop::+ {*}$reference] / [llength $reference] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$lead <= $tolerance} {
+      puts [format "tree: %s tree delayed by %d buffer(s), now %.1f ps ahead of %s at %s" $clock_name $count $lead $reference_clock $scene]
+      return
+    }
+    insert_buffer -buffer_cell $buffer_cell -net [[[$root findITerm Y] getNet] getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ring_delay -net_name ring_delay
+  }
+  error "the $clock_name tree still leads $reference_clock by more than $tolerance ps after 16 buffers"
 }

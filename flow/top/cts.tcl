@@ -63,6 +63,12 @@ foreach mux {u_core_clock_mux.u_select u_ring_clock_mux.u_select} clock_port {co
   puts "tree: $mux moved to [$root_net getName]"
 }
 
+# Delay the ring tree to the core tree
+# The ring node's few registers sit behind a short tree, which would lead the
+# core registers in shift mode. The ring's ports and crossings count from its
+# own registers, so the delay costs nothing in functional mode.
+delay_tree_to u_ring_clock_mux.u_select ring_clk core_clk func_SS $ring_delay_buffer $balance_tolerance
+
 # Hang the line buffer early on the core tree
 hang_scheduled_macros $scheduled_pins u_core_clock_mux.u_select $register_delay_buffer $macro_clock_buffer
 

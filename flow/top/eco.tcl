@@ -31,6 +31,22 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Give every input that reaches logic its buffer back
+# Setup repair takes out a lone buffer behind an input where that pays, and
+# sign-off wants a buffer between each switching port and the logic.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} { continue }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} { continue }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} { continue }
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+    -location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]] \
+    -buffer_name port_buffer -net_name port_buffer
+  puts "eco: buffer restored behind [$bterm getName]"
+}
 detailed_placement
 
 # Unroute the nets of new, resized and moved cells
@@ -45,6 +61,7 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched_nets [$net getName] $net }
   }
 }
+
 dict for {name net} $touched_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -29,15 +29,16 @@ estimate_parasitics -global_routing
 report_corner_timing "global route"
 
 # Repair slew and load on the routes
-# The case analysis on the scan pins is lifted for this repair, because the
-# repair passes by constant nets, and scan_clk and scan_en switch in shift mode.
+# The case analysis on the scan enables is lifted for this repair, because the
+# repair passes by constant nets, and scan_en switches in shift mode. scan_clk
+# stays held, because its net was built as a clock and a repair for data would
+# string slow buffers along it.
 global_route -start_incremental
 foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis [get_ports {scan_en scan_mode}]
 }
 set_mode func
-unset_case_analysis [get_ports scan_clk]
 repair_design -slew_margin 10 -cap_margin 10
 read_mode_constraints {func shift}
 

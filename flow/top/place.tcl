@@ -16,11 +16,9 @@ estimate_parasitics -placement
 report_placed_timing "before repair"
 
 # Repair slew, load and fanout
-# The functional SDC holds scan_clk low, so the repair would pass by its net to
-# the eight ports, which carries the shift clock. The case is lifted for it.
-unset_case_analysis [get_ports scan_clk]
+# The functional SDC holds scan_clk low, so its net stays whole for the clock
+# tree stage, which buffers it as a clock.
 repair_design
-set_case_analysis 0 [get_ports scan_clk]
 
 # Legalize before timing repair
 detailed_placement

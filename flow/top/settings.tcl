@@ -40,6 +40,7 @@ set scan_branch_buffer BUFx8_ASAP7_75t_L
 set scan_wire_length 100
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set balance_tolerance 20
+set ring_delay_buffer BUFx4f_ASAP7_75t_L
 
 # Global route
 set routing_layer_adjustments {M2 0.5 M3 0.4 M4-M7 0.3}
@@ -47,6 +48,7 @@ set routing_layer_adjustments {M2 0.5 M3 0.4 M4-M7 0.3}
 # Timing ECO
 set eco_setup_margin 10
 set eco_hold_margin 5
+set port_buffer BUFx4f_ASAP7_75t_L
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
