@@ -128,10 +128,11 @@ proc balance_port_clocks {clock_name scene port_pins top_pin latency buffer_cell
 }
 
 # Delay each scheduled macro back to its planned offset at one corner
-# A macro whose branch comes out earlier than a quarter of the tolerance under
-# its plan gets one more delay buffer ahead of its clock buffer, until none
-# does. The aim is under the plan, because routing moved the top's offsets
-# about 15 ps further from the register mean at SS.
+# A macro whose branch comes out earlier than planned by more than half the
+# tolerance gets one more delay buffer ahead of its clock buffer, until none
+# does. Aiming further under the plan cost the routing: the extra setup repair
+# crowded the spine at the channels' mouths, and detailed routing kept 33
+# violations there.
 proc settle_scheduled_offsets {rows clock_name scene column buffer_cell tolerance} {
   set block [ord::get_db_block]
   for {set round 0} {$round < 20} {incr round} {
@@ -143,7 +144,7 @@ proc settle_scheduled_offsets {rows clock_name scene column buffer_cell toleranc
       set row [lsearch -inline -index 0 $rows $instance_name]
       set pin_name $instance_name/[lindex $row 1]
       set offset [expr {$mean - [clock_arrival_at $pin_name $clock_name $scene]}]
-      if {$offset - [lindex $row $column] > -$tolerance / 4.0} {
+      if {$offset - [lindex $row $column] > $tolerance / 2.0} {
         set macro_buffer [[[[[$block findInst $instance_name] findITerm [lindex $row 1]] getNet] getFirstOutput] getInst]
         delay_clock_pin [$macro_buffer getName]/A $buffer_cell
         incr delayed

@@ -5,6 +5,7 @@ source $flow_dir/top/settings.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/tree_reports.tcl
+source $flow_dir/common/clock_schedule.tcl
 set_thread_count $::env(THREADS)
 
 # Read the routed top with its extracted parasitics
@@ -19,12 +20,36 @@ read_spef $::env(OUT_DIR)/7_route.spef
 set scheduled_pins [read_scheduled_pins $flow_dir/top/scheduled_skew.csv]
 report_corner_timing "before the ECO"
 
-# Note every cell's master and place
+# Delay the scheduled macros that routing took off their plan
+# Routing moved the line buffer's offsets about 15 ps further from the
+# register mean at SS. A macro more than half the tolerance over its plan on
+# the extracted routes gets one more delay buffer ahead of its clock buffer.
+set macro_delays 0
+set delayed_buffers {}
+set arrivals [register_arrivals core_clk func_SS]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set block [ord::get_db_block]
+foreach instance_name [lsort -unique [lmap row $scheduled_pins { lindex $row 0 }]] {
+  set row [lsearch -inline -index 0 $scheduled_pins $instance_name]
+  set offset [expr {$mean - [clock_arrival_at $instance_name/[lindex $row 1] core_clk func_SS]}]
+  if {$offset - [lindex $row 2] > $schedule_tolerance / 2.0} {
+    set macro_buffer [[[[[$block findInst $instance_name] findITerm [lindex $row 1]] getNet] getFirstOutput] getInst]
+    lappend delayed_buffers [$macro_buffer getName]
+    incr macro_delays
+  }
+}
+
+# Note every cell's master and place
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# Insert the macro delays noted above
+foreach buffer_name $delayed_buffers {
+  delay_clock_pin $buffer_name/A $clock_delay_buffer
+}
+puts "eco: $macro_delays scheduled macro(s) delayed by one buffer"
 
 # Repair the last misses on the extracted routes
 # Only cells on failing paths change, so that the rest of the routing stands.
