@@ -27,7 +27,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[string match hold* [$inst getName]]} { incr named }
 }
 figure "hold buffers: $named named in the database, $logged inserted by the repair stages"
-if {$named != $logged} { refuse "$named hold buffer(s) by name against $logged in the repair logs" }
+# A later setup repair may take a hold buffer out again, so fewer by name than
+# inserted is allowed. More would mean cells named as hold buffers that no
+# hold repair made, and no count at all a log without its lines.
+if {$named > $logged || ($logged == 0 && $named > 0)} { refuse "$named hold buffer(s) by name against $logged in the repair logs" }
 
 # Measure hold buffers and SLVT
 # Macros, taps and fillers are left out of the level's cells.

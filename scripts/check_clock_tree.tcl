@@ -12,8 +12,7 @@ if {[info exists ::env(NETLISTS)]} {
 define_timing_scenes {func shift}
 read_parasitics
 check_annotation
-set ::clock_tree_built 1
-read_mode_constraints {func shift}
+read_tree_constraints
 set skew_limit [bar skew]
 set insertion_limit [bar insertion]
 

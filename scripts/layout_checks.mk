@@ -100,7 +100,7 @@ TOP_CELL_MIX = SCOPE=top DB=$(abspath $(TOP_DIR))/8_final.odb \
 HIERARCHY_TIMING = SCOPE=hierarchy DESIGN=wmb_top \
 	NETLISTS="$(abspath $(PORT_DIR))/8_final.v $(abspath $(TOP_DIR))/8_final.v" \
 	SPEF=$(abspath $(TOP_DIR))/7_eco.spef PARTITION_SPEFS=u_port*=$(abspath $(PORT_DIR))/7_route.spef \
-	CHECK_DIR=$(abspath $(TOP_CHECKS)) $(TOP_TIMING)
+	CHECK_DIR=$(abspath $(TOP_CHECKS)) FLAT_SDC=$(abspath constraints/wmb_top.flat.sdc) $(TOP_TIMING)
 
 # Top and hierarchy checks
 # Until the top is routed these stop on its missing final files.

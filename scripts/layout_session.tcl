@@ -182,6 +182,10 @@ proc read_tree_constraints {} {
   sta::worst_slack -max
   foreach mode {func shift} sdc [list $::env(SDC) $::env(SHIFT_SDC)] {
     read_checked_constraints $sdc $mode
+    if {$mode eq "func" && [info exists ::env(FLAT_SDC)]} {
+      require_files [list $::env(FLAT_SDC)]
+      read_checked_constraints $::env(FLAT_SDC) $mode
+    }
     set_mode $mode
     set_propagated_clock [all_clocks]
   }

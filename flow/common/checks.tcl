@@ -60,9 +60,9 @@ proc check_constrained {} {
     incr listed
     set instance_name [file dirname $pin_name]
     set inst [expr {$instance_name eq "." ? "NULL" : [$block findInst $instance_name]}]
-    set unloaded_input [expr {$instance_name eq "." && [llength [get_ports -quiet $pin_name]] == 1
-      && [get_property [get_ports $pin_name] direction] eq "input"
-      && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_ports $pin_name]]]] == 0}]
+    set bterm [expr {$instance_name eq "." ? [$block findBTerm $pin_name] : "NULL"}]
+    set unloaded_input [expr {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+      && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)}]
     if {$inst ne "NULL" && [[$inst getMaster] getName] eq "wmb_port"} {
       incr block_pins
     } elseif {$unloaded_input} {
