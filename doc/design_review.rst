@@ -193,4 +193,45 @@ The fixes of the second round changed the architecture, so the changed design wa
      - The top's own logic counts to about 25,000 cells (tags, masks, two 64-way compares, the spine selection), not 16,000.
      - minor
      - The estimate is raised in the Specification chapter. The locked ceiling of 32,000 still holds, and the synthesized count is recorded at the first synthesis.
-     - top synthesis cell count, 40,708 cells after the snoop fixes (39,292 in run 003)
+     - top synthesis cell count, 40,708 cells after the snoop fixes (39,292 in run 003), 40,120 at RTL freeze
+
+Findings of the full pass
+-------------------------
+
+The first layout of both levels to GDS, with the sign-off runs and the project's own checks, found these faults in the plan or its implementation (runs 008 and 009).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 30 26
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-30
+     - Synthesis merges the line selection along the spine into one tree at the east end, so six line buses cross the middle of the spine, and a 56 um spine overflowed global routing.
+     - major
+     - The spine is 84.24 um, and the die 24 um taller than planned. Keeping the selection stages apart would let the spine shrink. Not done.
+     - run 008, global route
+   * - DR-31
+     - A port's single timing view serves both of the top's modes, so a view from the functional constraints leaves the ports' clock pins without a clock in shift.
+     - major
+     - The view carries both modes' arcs, and each of the top's modes holds the other mode's clocks and scan pins low.
+     - run 009 and the early check in CI
+   * - DR-32
+     - The far ports' scan outputs run 330 um to the west pins against half a core period in functional mode.
+     - minor
+     - The top gates the ports' chain outputs with ``scan_en`` (the last RTL change before freeze).
+     - run 009, top timing after the ECO
+   * - DR-33
+     - The ports' scan links from ``ch_clk`` to ``ring_clk`` flip-flops are timed in functional mode, though the clocks are asynchronous there. Read flat at the top they miss hold by 139 ps.
+     - minor
+     - Open. The port's constraints should leave these links to shift mode.
+     - flat timing, ``signoff/pending``
+   * - DR-34
+     - ``scan_clk`` reaches the ports' registers about 300 ps later after routing than the tree stage balanced it, so the skew across the hierarchy in shift is 419 ps.
+     - major
+     - Open. Hold repair in shift pays for it. The branches need balancing on the routed layout, or a tree of their own.
+     - clock check of the hierarchy, ``signoff/pending``
+

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a short record beside this page. The layout pictures in ``images/`` are written by ``make pictures`` from the placed DEF of each level, and the routed port's by the same picture script from ``8_final.def``. ``signoff.csv`` is written by ``signoff run --record``.
+Each run that decided something has a short record beside this page. The layout pictures in ``images/`` are written by ``make pictures`` from the placed DEF of each level, and the routed ones by ``make pictures-routed`` from ``8_final.def``. ``signoff.csv`` is written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -77,5 +77,35 @@ Each run that decided something has a short record beside this page. The layout 
      - 0 router violations
      - pass
      - 3,553.7
+   * - 007
+     - wmb_port
+     - 0b56756
+     - sign-off
+     - +53.6
+     - 0
+     - +6.5
+     - 0 router violations
+     - pass
+     - 3,553.7
+   * - 008
+     - wmb_top
+     - ab54ad1
+     - GDS, sign-off stopped
+     - +10.7 after the ECO (slack check passed)
+     - 0
+     - +6.4 shift at FF
+     - 0 router violations
+     - pass
+     - 9,578.2
+   * - 009
+     - wmb_top
+     - db1670b
+     - GDS, sign-off run
+     - +39.0 after the ECO (flat +40.0)
+     - 0
+     - +10.8 at FF, both modes (flat hold misses)
+     - 0 router violations
+     - see record
+     - 9,786.8
 
-All setup figures up to run 004 are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Run 005 is timed on the built tree and extracted routes, in both modes at SS and FF. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
+All setup figures up to run 004 are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Runs 005 to 009 are timed on the built tree and extracted routes, in both modes at SS and FF. The top's cell area counts its own cells, not the ports or the macros. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
