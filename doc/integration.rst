@@ -111,7 +111,7 @@ Timing at the boundary
      - 5 ns in and out
      - ``scan_clk``
 
-Every output of the block is driven from a flip-flop, except ``scan_out``, whose chains 0 to 31 leave through an AND gate with ``scan_en`` and are low outside shift. In functional mode ``scan_mode`` and ``scan_en`` must be held at 0.
+Every output of the block is driven from a flip-flop, except ``scan_out``, whose chains 0 to 31 leave through an AND gate with ``scan_en`` and are low outside shift. In functional mode ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` must be held at 0. In shift mode ``core_clk``, ``ring_clk`` and every ``chN_clk`` must be held at 0. The block's timing views carry the arcs of both modes, and its constraints tie the other mode's clocks and scan pins low in each mode, so a toggling pin there is not timed.
 
 Power
 -----
@@ -121,7 +121,7 @@ The block is fed through M8 and M9 from a bump array with a VDD and a VSS bump a
 Scan
 ----
 
-The block has 36 scan chains, four in each port and four in the top's own logic. Chain ``4p + c`` is chain ``c`` of port ``p``, and chains 32 to 35 are the top's. In shift mode you must set ``scan_mode`` and ``scan_en`` to 1 and clock ``scan_clk`` at up to 100 MHz. A clock multiplexer at the root of every functional tree then selects ``scan_clk``, and every flip-flop shifts. The chains are ordered by clock group and by placement. Their lengths are known only after the scan chains are stitched, and will be given with the hand-off views.
+The block has 36 scan chains, four in each port and four in the top's own logic. Chain ``4p + c`` is chain ``c`` of port ``p``, and chains 32 to 35 are the top's. In shift mode you must set ``scan_mode`` and ``scan_en`` to 1 and clock ``scan_clk`` at up to 100 MHz. A clock multiplexer at the root of every functional tree then selects ``scan_clk``, and every flip-flop shifts. The chains are ordered by clock group and by placement. Each port chain holds 1,391 to 1,394 flip-flops and each of the top's 2,693 or 2,694 (run 009). A chain inverts where its length is odd, because the scan flip-flop has only an inverting output.
 
 Hand-off views
 --------------
