@@ -56,7 +56,7 @@ Flat timing first stopped on the unread snoop opcode and then showed the ports' 
 
 Two faults stay open and stand in ``signoff/pending``:
 
-- ``scan_clk`` reaches the ports' registers about 300 ps later than the tree stage balanced it. Its branches from the west pin are repeated long wires, which routing made slower than the placement estimate. The sign-off views absorb this, and hold repair pays for it in shift mode, but the skew across the hierarchy in shift is 419 ps against 100 ps.
+- ``scan_clk`` reaches the ports' registers about 300 ps later than the tree stage balanced it. On the extracted routes its branch reaches port 7's pin at 709.9 ps at SS, where the tree stage had balanced every port pin between 388.6 and 403.0 ps, and the top muxes at 285.2 ps. The 119 nets of the branches run mostly on M6 and M7 (846 of 1,278 um), so the layers are not the cause, and the cause is not yet found. Keeping the branch buffers from later repairs (``set_dont_touch``) changed nothing through global route and was dropped. The sign-off views absorb the lateness, and hold repair pays for it in shift mode, but the skew across the hierarchy in shift is 419 ps against 100 ps.
 - In func, the scan links inside each port from a ``ch_clk`` flip-flop to a ``ring_clk`` flip-flop miss hold by up to 139 ps when read flat. The port's constraints time them, although the two clocks are asynchronous and the links carry data only in shift. At the top the two clock pins of a port are reached 130 ps apart, which the port alone never saw.
 
 Sign-off
