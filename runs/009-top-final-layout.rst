@@ -62,4 +62,18 @@ Two faults stay open and stand in ``signoff/pending``:
 Sign-off
 --------
 
-The whole sign-off run on this layout started at commit db1670b. Its outcome is in the section below.
+The whole sign-off run on this layout started on the tree of commit db1670b at 09:53. When this record was written, about 60 minutes in, 20 checks had passed, none had failed, and the timing audit of the main mode at SS had just begun, which took over 95 minutes in run 008:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 50 s
+   PASS  bench        24 of 24 items passed, 338 s
+   PASS  crossings    6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed, 502 s
+   PASS  electrical   13 of 13 items passed, 3068 s
+   PASS  slack        36 of 36 items passed, 3072 s
+   PASS  corners      11 of 11 items passed, 3072 s
+
+The others that passed were lock, rebuilt, size, design, equiv, rtl, coverage, gatesim, placement, grid and parasitics; antenna and frozen had nothing to judge. Sign-off's timer read a worst setup slack of +47.2 ps in func at SS (+3.07 ns in shift) and a worst hold slack of +10.7 ps at FF in both modes, against the router's +39.0 ps and +10.8 ps. Checks macros, routing, power, ir, clocks, constrained, sdc, exceptions, levels, goals and record had given no verdict, so the top is not signed off and its IR drop and power are not known.
