@@ -62,7 +62,7 @@ Two faults stay open and stand in ``signoff/pending``:
 Sign-off
 --------
 
-The whole sign-off run on this layout started on the tree of commit db1670b at 09:53. When this record was written, about 60 minutes in, 20 checks had passed, none had failed, and the timing audit of the main mode at SS had just begun, which took over 95 minutes in run 008:
+The whole sign-off run on this layout started on the tree of commit db1670b. When this record was written, 85 minutes in, 20 checks had passed and none had failed. The timing audit, which ran over 95 minutes in run 008 without ending, had run for 35 minutes in shift mode at SS, and every check left waited for it:
 
 .. code-block:: text
 
