@@ -98,3 +98,10 @@ set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Bound the scan hops from the channel into the ring node to one channel period.
+# No functional path joins ch_clk and ring_clk: the only paths are four scan hops from channel
+# flip-flops into the ring node's held fields, which carry data only while scan_en is high. Shift
+# mode clocks both ends from scan_clk and times the hops there, with their hold.
+set_max_delay -ignore_clock_latency 2500 -from [get_clocks ch_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ch_clk] -to [get_clocks ring_clk]
