@@ -187,3 +187,56 @@ proc delay_tree_to {mux_name clock_name reference_clock scene buffer_cell tolera
   }
   error "the $clock_name tree still leads $reference_clock by more than $tolerance ps after 16 buffers"
 }
+
+# List the nets and buffers of a clock distribution below a top pin
+# The walk follows buffers down from the pin's net and stops at any other cell.
+proc distribution_below {pin_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $pin_name]
+  if {$bterm eq "NULL"} { error "no top pin $pin_name" }
+  set nets {}
+  set buffers {}
+  set pending [list [$bterm getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+      lappend buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+  return [list $nets $buffers]
+}
+
+# Give a distribution's repeaters one strong buffer cell
+# The wire repair picks the smallest buffer that meets the slew limit, which
+# spends 60 to 70 ps a stage on a long clock wire.
+proc strengthen_repeaters {pin_name name_pattern buffer_cell} {
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL"} { error "no cell $buffer_cell" }
+  set count 0
+  foreach inst [lindex [distribution_below $pin_name] 1] {
+    if {[string match $name_pattern [$inst getName]] && [[$inst getMaster] getName] ne $buffer_cell} {
+      $inst swapMaster $master
+      incr count
+    }
+  }
+  puts "tree: $count $pin_name repeater(s) made $buffer_cell"
+}
+
+# Keep later repairs off a distribution
+# In functional mode the top holds scan_clk low, so the repairs after the tree
+# take its nets for constant data, and on the routes they strung small slew
+# buffers along them, which made the ports' branches about 300 ps late in
+# shift. Its nets and buffers are held from the tree on.
+proc hold_distribution {pin_name} {
+  lassign [distribution_below $pin_name] nets buffers
+  foreach net $nets { $net setDoNotTouch 1 }
+  foreach inst $buffers { $inst setDoNotTouch 1 }
+  puts "tree: $pin_name distribution held, [llength $nets] net(s) and [llength $buffers] buffer(s)"
+}
+

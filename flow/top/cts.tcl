@@ -101,7 +101,8 @@ detailed_placement
 # Repeat the long scan_clk wires
 # The branches run up to 400 um across the die from the west pin. The muxes
 # are held on their functional inputs meanwhile, so that the repair stops at
-# them and leaves the built trees alone.
+# them and leaves the built trees alone. The repeaters are then made strong
+# buffers, so that scan_clk reaches the top's muxes near the functional clocks.
 define_timing_scenes {shift}
 set ::clock_tree_built 1
 read_mode_constraints {func shift}
@@ -111,6 +112,7 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length $scan_wire_length
 unset_case_analysis [get_pins {u_core_clock_mux.u_select/B2 u_ring_clock_mux.u_select/B2}]
 set_mode func
+strengthen_repeaters scan_clk wire* $scan_repeater_buffer
 detailed_placement
 
 # Balance the ports against the top's registers
@@ -124,6 +126,7 @@ balance_port_clocks ring_clk func_SS [lmap port $ports { string cat $port /ring_
   u_ring_clock_mux.u_select/A1 [dict get $port_latency ring_clk] $clock_delay_buffer $balance_tolerance
 balance_port_clocks scan_clk shift_SS [lmap port $ports { string cat $port /scan_clk }] \
   $mux_branch_pin [dict get $port_latency scan_clk] $clock_delay_buffer $balance_tolerance
+hold_distribution scan_clk
 
 # Delay the line buffer back to its plan
 # The top's register tree is deeper than the port's, so each macro branch takes

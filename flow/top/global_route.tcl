@@ -31,8 +31,8 @@ report_corner_timing "global route"
 # Repair slew and load on the routes
 # The case analysis on the scan enables is lifted for this repair, because the
 # repair passes by constant nets, and scan_en switches in shift mode. scan_clk
-# stays held, because its net was built as a clock and a repair for data would
-# string slow buffers along it.
+# stays held, and its distribution has been held since the tree, because it was
+# built as a clock and a repair for data strings slow buffers along it.
 global_route -start_incremental
 foreach mode {func shift} {
   set_mode $mode

@@ -38,6 +38,7 @@ set hold_margin 10
 set scan_root_buffer BUFx12f_ASAP7_75t_L
 set scan_branch_buffer BUFx8_ASAP7_75t_L
 set scan_wire_length 100
+set scan_repeater_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set balance_tolerance 20
 set ring_delay_buffer BUFx4f_ASAP7_75t_L
