@@ -30,17 +30,46 @@ proc count_violations {path} {
   set report_file [open $path]
   set report [read $report_file]
   close $report_file
-  return [list [regexp -all -line {^\s*violation type} $report] [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $report]]
+  set boxes {}
+  foreach {line x1 y1 x2 y2} [regexp -all -inline -line {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+    lappend boxes [list $x1 $y1 $x2 $y2]
+  }
+  return [list [regexp -all -line {^\s*violation type} $report] [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $report] $boxes]
 }
-lassign [count_violations $::env(OUT_DIR)/7_route.check.rpt] marker_count sources
+
+# Name the nets that reach a cell near any of the boxes, in um
+proc nets_near {boxes margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {[$cell xMax] < ($x1 - $margin) * $dbu || [$cell xMin] > ($x2 + $margin) * $dbu} { continue }
+      if {[$cell yMax] < ($y1 - $margin) * $dbu || [$cell yMin] > ($y2 + $margin) * $dbu} { continue }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+      }
+      break
+    }
+  }
+  return $nets
+}
+lassign [count_violations $::env(OUT_DIR)/7_route.check.rpt] marker_count sources boxes
 puts "route: $marker_count router violation(s), listed in $::env(OUT_DIR)/7_route.check.rpt"
 
 # Route the nets in violations again
 # Unrouted, they get a fresh search from their guides around the spot where the
-# first route left shorts or spacing faults. Two rounds at most.
+# first route left shorts or spacing faults. Two rounds take the nets in the
+# violations alone. Where a crowded spot keeps them, two more rounds take every
+# net of the cells within a few um of each violation as well, so that the
+# router can lay the whole spot out anew.
 set block [ord::get_db_block]
-for {set round 1} {$round <= 2 && $marker_count > 0} {incr round} {
+for {set round 1} {$round <= 4 && $marker_count > 0} {incr round} {
   set nets {}
+  if {$round > 2} { set nets [nets_near $boxes [expr {2.0 * ($round - 2)}]] }
   foreach {line names} $sources {
     foreach source $names {
       if {![regexp {^net:(.+)$} $source -> name]} { continue }
@@ -54,7 +83,7 @@ for {set round 1} {$round <= 2 && $marker_count > 0} {incr round} {
   }
   detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc $::env(OUT_DIR)/7_route.drc.rpt -verbose 1
-  lassign [count_violations $::env(OUT_DIR)/7_route.check.rpt] marker_count sources
+  lassign [count_violations $::env(OUT_DIR)/7_route.check.rpt] marker_count sources boxes
   puts "route: $marker_count router violation(s) after routing [dict size $nets] net(s) again"
 }
 
