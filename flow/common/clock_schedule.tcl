@@ -240,3 +240,58 @@ proc hold_distribution {pin_name} {
   puts "tree: $pin_name distribution held, [llength $nets] net(s) and [llength $buffers] buffer(s)"
 }
 
+# Delay of one clock delay buffer in a chain at one scene
+# The median over every buffer of the cell that drives one more of its kind on
+# the clock, so that a stage with a long wire does not set the step.
+proc chain_buffer_delay {buffer_cell clock_name scene} {
+  set block [ord::get_db_block]
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $buffer_cell} { continue }
+    set loads [lsearch -all -inline -not [[[$inst findITerm Y] getNet] getITerms] [$inst findITerm Y]]
+    if {[llength $loads] != 1} { continue }
+    if {[[[[lindex $loads 0] getInst] getMaster] getName] ne $buffer_cell} { continue }
+    set name [$inst getName]
+    if {[catch {
+      lappend delays [expr {[clock_arrival_at $name/Y $clock_name $scene] - [clock_arrival_at $name/A $clock_name $scene]}]
+    }]} { continue }
+  }
+  if {[llength $delays] == 0} { error "no chain of $buffer_cell on $clock_name to measure" }
+  return [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
+}
+
+# Bring the ports' registers and the top's together on the extracted routes
+# The tree stage balances on placement estimates, and the ports' long branches
+# came out up to 50 ps apart once routed. Every port pin and the top's mux
+# branch are delayed by whole buffers until its registers meet the latest.
+# Only buffers are added, so that routed branches stay as they are.
+proc settle_port_clocks {clock_name scene port_pins top_pin latency buffer_cell} {
+  set block [ord::get_db_block]
+  set_mode [lindex [split $scene _] 0]
+  set step [chain_buffer_delay $buffer_cell $clock_name $scene]
+  set arrivals [register_arrivals $clock_name $scene]
+  set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set registers {}
+  foreach pin_name $port_pins {
+    lappend registers [expr {[clock_arrival_at $pin_name $clock_name $scene] + $latency}]
+  }
+  set latest [tcl::mathfunc::max $top_mean {*}$registers]
+  puts [format "eco: %s at %s, top registers %.1f ps, port registers %s ps, one buffer %.1f ps" $clock_name $scene \
+    $top_mean [join [lmap arrival $registers { format %.1f $arrival }] { }] $step]
+  set added 0
+  foreach pin_name [concat $port_pins [list $top_pin]] arrival [concat $registers [list $top_mean]] {
+    set buffers [expr {int(($latest - $arrival) / $step + 0.5)}]
+    if {$buffers == 0} { continue }
+    set inst [$block findInst [file dirname $pin_name]]
+    set net [[$inst findITerm [file tail $pin_name]] getNet]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    for {set count 0} {$count < $buffers} {incr count} {
+      delay_clock_pin $pin_name $buffer_cell
+      [[$inst findITerm [file tail $pin_name]] getNet] setDoNotTouch 0
+      incr added
+    }
+  }
+  puts "eco: $added $clock_name delay buffer(s) added"
+  set_mode func
+}

@@ -51,6 +51,36 @@ foreach buffer_name $delayed_buffers {
 }
 puts "eco: $macro_delays scheduled macro(s) delayed by one buffer"
 
+# Strengthen the clock leaves that reach their pins slowly
+# The clock pins' slew is bounded at TT, where it reads about 0.9 times that
+# at SS. A leaf whose routed wire leaves a pin over the SS threshold gets a
+# stronger driver of the same footprint family.
+set leaf_master [[ord::get_db] findMaster $leaf_upsize_buffer]
+set slow_leaves {}
+foreach pin [get_pins -of_objects [get_cells -filter "is_hierarchical == 0" *]] {
+  if {![get_property $pin is_clock] || [get_property $pin slew_max] <= $clock_pin_slew_ss} { continue }
+  set driver [[[$block findInst [get_full_name [$pin instance]]] findITerm [get_property $pin lib_pin_name]] getNet]
+  set driver [[$driver getFirstOutput] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]]} { dict set slow_leaves [$driver getName] $driver }
+}
+dict for {name driver} $slow_leaves {
+  if {[[$driver getMaster] getName] ne $leaf_upsize_buffer} { $driver swapMaster $leaf_master }
+}
+puts "eco: [dict size $slow_leaves] clock leaf driver(s) made $leaf_upsize_buffer"
+
+# Bring the ports' scan_clk registers and the top's together
+# scan_clk's distribution is held from the tree on, and only its last nets
+# take the delay buffers here.
+set ports {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "wmb_port"} { lappend ports [$inst getName] }
+}
+set port_latency [read_port_latency $::env(OUT_DIR)/../wmb_port/wmb_port_SS.latency]
+set mux_branch [[[[$block findInst u_core_clock_mux.u_select] findITerm B1] getNet] getFirstOutput]
+settle_port_clocks scan_clk shift_SS [lmap port [lsort -dictionary $ports] { string cat $port /scan_clk }] \
+  [[$mux_branch getInst] getName]/A [dict get $port_latency scan_clk] $clock_delay_buffer
+hold_distribution scan_clk
+
 # Repair the last misses on the extracted routes
 # Only cells on failing paths change, so that the rest of the routing stands.
 global_route -start_incremental

@@ -50,6 +50,8 @@ set routing_layer_adjustments {M2 0.5 M3 0.4 M4-M7 0.3}
 set eco_setup_margin 10
 set eco_hold_margin 5
 set port_buffer BUFx4f_ASAP7_75t_L
+set clock_pin_slew_ss 62.0
+set leaf_upsize_buffer BUFx16f_ASAP7_75t_L
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
