@@ -79,11 +79,11 @@ set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock ch_clk 0 [get_ports ch_rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 1026 -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 2450 -from [get_ports ch_rst_n]
-set_false_path -hold -from [get_ports ch_rst_n]
+set_false_path -hold -from [get_ports ch_rst_n] -to [get_clocks ch_clk]
 set_max_delay -ignore_clock_latency 9850 -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks ring_clk]
 
 # Crossings
 # Bound the ingress FIFO's Gray pointers, words and reset handshake to one core period, so that a
