@@ -90,8 +90,10 @@ proc report_corner_timing {label} {
 
 # Report slew and load limits
 proc report_limit_violations {label} {
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts [format "limits %s: %d slew, %d capacitance violation(s)" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  return $count
 }
 
 # Report hold-buffer area and the SLVT share

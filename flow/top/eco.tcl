@@ -87,6 +87,22 @@ global_route -start_incremental
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# Repair the slew and load limits on the extracted routes
+# Routing a crowded spot again can leave a net longer than its driver serves.
+# The repair runs only where the routes break a limit, since it also buffers
+# long wires, and a buffer placed for that can land far from its load. As at
+# global route, the scan enables are freed for it, so that it does not pass
+# their nets by as constant.
+if {[report_limit_violations "before the ECO"] > 0} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+  }
+  set_mode func
+  repair_design
+  read_mode_constraints {func shift}
+}
+
 # Give every input that reaches logic its buffer back
 # Setup repair takes out a lone buffer behind an input where that pays, and
 # sign-off wants a buffer between each switching port and the logic.
@@ -146,11 +162,11 @@ read_spef $::env(OUT_DIR)/7_eco.spef
 report_tree_figures core_clk
 set offset_misses [report_scheduled_offsets $scheduled_pins core_clk $schedule_tolerance]
 report_corner_timing "after the ECO"
-report_limit_violations "after the ECO"
+set limit_misses [report_limit_violations "after the ECO"]
 report_worst_paths $::env(OUT_DIR)/7_eco.paths.rpt 10
 report_cell_mix
-if {$marker_count > 0 || $offset_misses > 0} {
-  puts "eco: FAIL, $marker_count router violation(s), $offset_misses scheduled pin(s) off plan"
+if {$marker_count > 0 || $offset_misses > 0 || $limit_misses > 0} {
+  puts "eco: FAIL, $marker_count router violation(s), $offset_misses scheduled pin(s) off plan, $limit_misses slew or load violation(s)"
   exit 1
 }
 exit
