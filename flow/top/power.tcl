@@ -48,29 +48,40 @@ set sources_file [open $::env(OUT_DIR)/power_sources.toml w]
 puts $sources_file "# Bump feed points of the top's grid, written by flow/top/power.tcl from the floorplan"
 puts $sources_file "\[power\]"
 foreach net_name {VDD VSS} offset {0.0 0.5} {
-  set strap_xs {}
+  set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} { continue }
-      lappend strap_xs [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+      lappend straps [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] \
+        [expr {[$wire yMin] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
     }
   }
-  set strap_xs [lsort -real -unique $strap_xs]
+  if {[llength $straps] == 0} { error "no M9 strap on $net_name" }
   set points {}
   set bumps 0
   for {set y [expr {$bump_pitch * (0.5 + $offset)}]} {$y < [$die yMax] / double($dbu)} {set y [expr {$y + $bump_pitch}]} {
     for {set x [expr {$bump_pitch * (0.5 + $offset)}]} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $bump_pitch}]} {
-      set nearest [lindex $strap_xs 0]
-      foreach strap_x $strap_xs {
-        if {abs($strap_x - $x) < abs($nearest - $x)} { set nearest $strap_x }
+      set strap_x [lindex $straps 0 0]
+      foreach strap $straps {
+        if {abs([lindex $strap 0] - $x) < abs($strap_x - $x)} { set strap_x [lindex $strap 0] }
       }
+      # A pad that overhangs a strap's end feeds only the part that it covers.
+      set fed 0
       foreach step {-8.0 -4.0 0.0 4.0 8.0} {
-        lappend points [format {["M9", %.3f, %.3f]} $nearest [expr {$y + $step}]]
+        set point_y [expr {$y + $step}]
+        foreach strap $straps {
+          lassign $strap x_mid bottom top
+          if {$x_mid == $strap_x && $point_y >= $bottom && $point_y <= $top} {
+            lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+            incr fed
+            break
+          }
+        }
       }
-      incr bumps
+      if {$fed > 0} { incr bumps }
     }
   }
   puts $sources_file "sources.$net_name = \[[join $points {, }]\]"
-  puts "power: $bumps $net_name bumps, [llength $points] feed points on [llength $strap_xs] M9 straps"
+  puts "power: $bumps $net_name bumps, [llength $points] feed points on [llength $straps] M9 straps"
 }
 close $sources_file
