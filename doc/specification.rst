@@ -433,7 +433,7 @@ Every scheduled pin is listed with its reason and its planned offset at each cor
 Clock distribution at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ports' clock pins hang on the root nets of ``core_clk`` and ``ring_clk`` ahead of the top's clock muxes, so a port's registers are clocked at its pin's arrival plus the port's own register latency. The port's views carry that latency at each corner. After the tree is built, each top clock mux is moved up to the first buffer of its root net, and each port's clock pin gets delay buffers until its registers meet the mean of the top's registers at SS within 20 ps. The ring tree at the top is delayed to the core tree, because in shift mode ``scan_clk`` runs through both. ``scan_clk`` gets a root buffer at its pin, one buffer ahead of each port and one ahead of the two top muxes, repeaters on its long wires, and the same balancing in shift mode. Each channel clock has one sink, its port's ``ch_clk`` pin, and gets one buffer in the row strip under its pin.
+The ports' clock pins hang on the root nets of ``core_clk`` and ``ring_clk`` ahead of the top's clock muxes, so a port's registers are clocked at its pin's arrival plus the port's own register latency. The port's views carry that latency at each corner. After the tree is built, each top clock mux is moved up to the first buffer of its root net, and each port's clock pin gets delay buffers until its registers meet the mean of the top's registers at SS within 20 ps. The ring tree at the top is delayed to the core tree, because in shift mode ``scan_clk`` runs through both. ``scan_clk`` gets a root buffer at its pin, one buffer ahead of each port and one ahead of the two top muxes, BUFx12f repeaters on its long wires, and the same balancing in shift mode. Its nets and buffers are then held (dont-touch), because functional mode holds ``scan_clk`` low and a later repair would take its nets for data. The ECO stage on the extracted routes delays each port pin and the top's mux branch by whole buffers until the ports' registers and the top's meet the latest of them at SS. Each channel clock has one sink, its port's ``ch_clk`` pin, and gets one buffer in the row strip under its pin.
 
 Skew, insertion and cell limits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
