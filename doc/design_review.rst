@@ -198,7 +198,7 @@ The fixes of the second round changed the architecture, so the changed design wa
 Findings of the full pass
 -------------------------
 
-The first layout of both levels to GDS, with the sign-off runs and the project's own checks, found these faults in the plan or its implementation (runs 008 and 009).
+The first layout of both levels to GDS, with the sign-off runs and the project's own checks, found these faults in the plan or its implementation (runs 008 to 010).
 
 .. list-table::
    :header-rows: 1
@@ -227,11 +227,20 @@ The first layout of both levels to GDS, with the sign-off runs and the project's
    * - DR-33
      - The ports' scan links from ``ch_clk`` to ``ring_clk`` flip-flops are timed in functional mode, though the clocks are asynchronous there. Read flat at the top they miss hold by 139 ps.
      - minor
-     - Open. The port's constraints should leave these links to shift mode.
-     - flat timing, ``signoff/pending``
+     - The port's functional constraints bound the four hops to one channel period and leave their hold to shift mode, where ``scan_clk`` clocks both ends; the flat constraints do the same for every channel clock.
+     - flat timing, func hold +8.7 ps at FF (run 010); the port's sign-off (``constrained``, ``exceptions``)
    * - DR-34
      - ``scan_clk`` reaches the ports' registers about 300 ps later after routing than the tree stage balanced it, so the skew across the hierarchy in shift is 419 ps.
      - major
-     - Open. Hold repair in shift pays for it. The branches need balancing on the routed layout, or a tree of their own.
-     - clock check of the hierarchy, ``signoff/pending``
-
+     - The cause was the repairs after the tree, which took the branches for constant data in functional mode and strung small slew buffers along them. The distribution is held from the tree on, with BUFx12f repeaters, and the ECO stage balances the ports' pins and the top's mux branch again on the extracted routes.
+     - clock checks of the top and the hierarchy: skew 73.9 ps, insertion 542.2 ps (run 010)
+   * - DR-35
+     - The ports' views carry no hold arc on the reset inputs, because the port's functional constraints leave reset hold out for every clock. In shift mode a channel reset reaches its port's synchronizer against ``scan_clk``, and balanced at SS the ports' registers come about 44 ps after the top's at FF, so flat timing misses hold there by 8.3 ps where the top's repair cannot see it.
+     - minor
+     - Open. Leaving the reset hold out only against each reset's own functional clock would let the views carry the ``scan_clk`` hold, for the top's repair to pad. Shift mode never captures these D inputs, since ``scan_en`` selects the scan input, but they are timed like every other.
+     - flat timing, ``signoff/pending``
+   * - DR-36
+     - Counted with each port's 70.7 mW from its own run, the top draws 620 mW, and sign-off's static IR check reads 7.04 % on VDD and 9.49 % on VSS against the top's 2 %. The worst nodes are the ports themselves: the check takes each port's whole current (about 100 mA) at one node at the port's centre, where the port has 24 M6 pin shapes a net spread over its area, each joined to the top's M7 straps. Without the ports' power the drop was 3.37 %, in the east column around the line buffer.
+     - major
+     - Open. The top's grid (M7 every 10.8 um, M8 and M9 every 25 um a net) was laid for the top's own logic. It needs more metal where the ports' current rises to M9, and the check's one-node model of a port needs a look of its own, with a stand-in that spreads each port's current over its pins, before the bar is judged.
+     - sign-off ``ir``, ``signoff/pending`` (run 011)

@@ -107,5 +107,35 @@ Each run that decided something has a short record beside this page. The layout 
      - 0 router violations
      - see record
      - 9,786.8
+   * - 010
+     - wmb_port
+     - f295641
+     - sign-off
+     - +60.9
+     - 0
+     - +8.7
+     - 0 router violations
+     - pass
+     - 3,554.2
+   * - 010
+     - wmb_top
+     - 1048aa7
+     - GDS, sign-off run
+     - +52.9 after the ECO (flat +58.1)
+     - 0
+     - +10.6 at FF, both modes (flat shift hold -8.3 at FF)
+     - 0 router violations
+     - see record
+     - 9,576.5
+   * - 011
+     - wmb_top
+     - efb89d2
+     - GDS, sign-off checks run alone
+     - +66.3 after the ECO (+77.2 at sign-off, flat +30.2)
+     - 0
+     - +10.5 at FF, both modes (+10.3 at sign-off, flat +8.7)
+     - 0 router violations
+     - not run
+     - 9,577.8
 
-All setup figures up to run 004 are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Runs 005 to 009 are timed on the built tree and extracted routes, in both modes at SS and FF. The top's cell area counts its own cells, not the ports or the macros. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
+All setup figures up to run 004 are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Runs 005 to 011 are timed on the built tree and extracted routes, in both modes at SS and FF. The top's cell area counts its own cells, not the ports or the macros. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
