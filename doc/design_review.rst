@@ -237,8 +237,8 @@ The first layout of both levels to GDS, with the sign-off runs and the project's
    * - DR-35
      - The ports' views carry no hold arc on the reset inputs, because the port's functional constraints leave reset hold out for every clock. In shift mode a channel reset reaches its port's synchronizer against ``scan_clk``, and balanced at SS the ports' registers come about 44 ps after the top's at FF, so flat timing misses hold there by 8.3 ps where the top's repair cannot see it.
      - minor
-     - Open. Leaving the reset hold out only against each reset's own functional clock would let the views carry the ``scan_clk`` hold, for the top's repair to pad. Shift mode never captures these D inputs, since ``scan_en`` selects the scan input, but they are timed like every other.
-     - flat timing, ``signoff/pending``
+     - The port's constraints leave each reset's hold out only against its own functional clock, so the views carry the ``scan_clk`` hold and the top's repair pads it (commit c52dd5c; the port's layout is unchanged). Shift mode never captures these D inputs, since ``scan_en`` selects the scan input, but they are timed like every other.
+     - flat timing, shift hold +8.7 ps at FF (run 011)
    * - DR-36
      - Counted with each port's 70.7 mW from its own run, the top draws 620 mW, and sign-off's static IR check reads 7.04 % on VDD and 9.49 % on VSS against the top's 2 %. The worst nodes are the ports themselves: the check takes each port's whole current (about 100 mA) at one node at the port's centre, where the port has 24 M6 pin shapes a net spread over its area, each joined to the top's M7 straps. Without the ports' power the drop was 3.37 %, in the east column around the line buffer.
      - major
