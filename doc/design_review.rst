@@ -242,5 +242,5 @@ The first layout of both levels to GDS, with the sign-off runs and the project's
    * - DR-36
      - Counted with each port's 70.7 mW from its own run, the top draws 620 mW, and sign-off's static IR check reads 7.04 % on VDD and 9.49 % on VSS against the top's 2 %. The worst nodes are the ports themselves: the check takes each port's whole current (about 100 mA) at one node at the port's centre, where the port has 24 M6 pin shapes a net spread over its area, each joined to the top's M7 straps. Without the ports' power the drop was 3.37 %, in the east column around the line buffer.
      - major
-     - Open. The top's grid (M7 every 10.8 um, M8 and M9 every 25 um a net) was laid for the top's own logic. It needs more metal where the ports' current rises to M9, and the check's one-node model of a port needs a look of its own, with a stand-in that spreads each port's current over its pins, before the bar is judged.
+     - Open. The top's grid (M7 every 10.8 um, M8 and M9 every 25 um a net) was laid for the top's own logic. It needs more metal where the ports' current rises to M9, and the check's one-node model of a port needs a look of its own, with a stand-in that spreads each port's current over its pins, before the bar is judged. M8 and M9 at half the pitch gave 4.97 % and 5.86 % in a scratch build (run 011).
      - sign-off ``ir``, ``signoff/pending`` (run 011)

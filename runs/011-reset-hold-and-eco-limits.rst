@@ -82,3 +82,5 @@ On the top, only some checks were run alone on this layout, each with its own ou
    figures: power_mw=620.34
 
 The IR run is the first to count the ports' power: the run reads each port's figure from the port's own sign-off report in the build folder, and run 010's build folder held only the report of the port's earlier layout (run 007), which that run did not take. The worst nodes are the ports' centres, where the check puts each port's whole current (design review DR-36). The two drops stand in ``signoff/pending``. The remaining checks (drc, lvs, routing, the timing audit and those that wait for it) were not run on this layout.
+
+A scratch build of this tree with the M8 and M9 straps every 12.5 um a net instead of 25 um (``add_pdn_stripe ... -pitch 12.5`` in ``flow/top/power.tcl``, not committed) routed clean and met timing after its ECO (setup +64.7 ps, hold +10.5 ps), and its IR check read 4.97 % on VDD (34.8 mV at u_port0) and 5.86 % on VSS (41.0 mV at u_port4). Denser upper straps take off about a third of the drop; they alone do not reach 2 %.
