@@ -116,7 +116,7 @@ The port's whole run on its rebuilt layout (commit f295641, figures recorded in 
 
 Its static IR drop is 0.82 %, setup +60.9 ps at SS and hold +8.7 ps at FF.
 
-The top's whole run on this layout started at 13:30 on the tree of commit 1048aa7, with nothing else reading its build folder. When the tree was committed it had passed every check that had ended except two:
+The top's whole run on this layout started at 13:30 on the tree of commit 1048aa7, with nothing else reading its build folder. At the close of the session it had passed every check that had ended except two:
 
 .. code-block:: text
 
@@ -135,7 +135,7 @@ The top's whole run on this layout started at 13:30 on the tree of commit 1048aa
    PASS  slack        36 of 36 items passed, 3256 s
    PASS  macros       11 of 11 items passed, 3257 s
 
-The others that passed were lock, rebuilt, size, structure, design, rtl, coverage, placement, gatesim, grid and corners; frozen and antenna had nothing to judge. The slack check passed in both modes at every corner; its worst figures come only with the run's report, which a run writes at its end. The timing audit took 100 minutes in functional mode at SS and had run 75 minutes in shift mode when the tree was committed; clocks, constrained, sdc, exceptions, routing, parasitics, levels, goals and record waited for it.
+The others that passed were lock, rebuilt, size, structure, design, rtl, coverage, placement, gatesim, grid and corners; frozen and antenna had nothing to judge. The slack check passed in both modes at every corner; its worst figures come only with the run's report, which a run writes at its end. The timing audit took 100 minutes in functional mode at SS, where it passes twice over the top's ports, and in shift mode at SS it had started at 16:06 and was near the end of its first pass 45 minutes later, when the run was stopped for the close of the session; clocks, constrained, sdc, exceptions, routing, parasitics, levels, goals and record waited for it.
 
 - ``electrical``: the route stage's rerouting of the crowded spot left 9 slew violations, which the flow reported (``limits routed: 9 slew``) but did not stop on. Run 011 makes the ECO stage repair them and refuse any that are left.
 - ``ir``: the five feed points of a bump at the die's top edge ran past the end of the VSS strap, which stopped the VSS analysis; run 011 keeps each point on its strap. The VDD drop of 3.37 % counts no power in the ports (the build folder held only the port's sign-off report of run 007, which the check did not take); it sits in the east column, around the line buffer.
