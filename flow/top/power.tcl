@@ -15,8 +15,8 @@ add_pdn_stripe -grid cells -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid cells -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid cells -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid cells -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid cells -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 3.0
-add_pdn_stripe -grid cells -layer M9 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 3.0
+add_pdn_stripe -grid cells -layer M8 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 3.0
+add_pdn_stripe -grid cells -layer M9 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 3.0
 add_pdn_connect -grid cells -layers {M1 M2}
 add_pdn_connect -grid cells -layers {M2 M5}
 add_pdn_connect -grid cells -layers {M5 M6}
