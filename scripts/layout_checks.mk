@@ -8,7 +8,7 @@ LAYOUT_CHECK_CORNERS := SS TT FF
 
 .PHONY: layout-checks-port layout-checks-top layout-checks-fail-port flat-timing flat-timing-port flat-timing-shell-port \
 	clock-tree-port clock-slew-port cell-mix-port utilization-port \
-	clock-tree-top clock-tree-hierarchy clock-slew-top cell-mix-top channels-top
+	clock-tree-top clock-tree-hierarchy clock-slew-top cell-mix-top channels-top ir-drop-top layout-checks-fail-top
 
 # Run one check: $(call layout_check,KEY,SCRIPT,LOG,SETTINGS)
 # A check ends on one line that begins with its key, the name that the
@@ -104,7 +104,7 @@ HIERARCHY_TIMING = SCOPE=hierarchy DESIGN=wmb_top \
 
 # Top and hierarchy checks
 # Until the top is routed these stop on its missing final files.
-layout-checks-top: channels-top clock-tree-top clock-tree-hierarchy clock-slew-top cell-mix-top flat-timing
+layout-checks-top: channels-top clock-tree-top clock-tree-hierarchy clock-slew-top cell-mix-top flat-timing ir-drop-top
 
 channels-top:
 	$(call layout_check,channels_top,scripts/check_channels.tcl,$(TOP_CHECKS)/channels.log,SCOPE=top DB=$(abspath $(TOP_PLACED_DB)))
@@ -122,6 +122,19 @@ clock-slew-top-%:
 
 cell-mix-top:
 	$(call layout_check,cell_mix_top,scripts/check_cell_mix.tcl,$(TOP_CHECKS)/cell_mix.log,$(TOP_CELL_MIX))
+
+# Top IR drop with the memories at the specification's power
+# It reads the instance powers of both levels' sign-off runs, which must have
+# ended first, and the committed bump feed points.
+SIGNOFF_OUT ?= build/signoff
+TOP_IR_DROP = SCOPE=top DB=$(abspath $(TOP_DIR))/8_final.odb CHECK_DIR=$(abspath $(TOP_CHECKS)) \
+	INSTANCE_POWER=$(abspath $(SIGNOFF_OUT))/wmb_top/power/instances.tsv \
+	PORT_POWER=$(abspath $(SIGNOFF_OUT))/wmb_port/power/instances.tsv \
+	KIT_RC=$(KIT_DIR)/setRC.tcl
+TOP_SOURCES ?= signoff/wmb_top.power.toml
+
+ir-drop-top:
+	$(call layout_check,ir_drop_top,scripts/check_ir_drop.tcl,$(TOP_CHECKS)/ir_drop.log,$(TOP_IR_DROP) SOURCES=$(abspath $(TOP_SOURCES)))
 
 flat-timing: $(foreach corner,$(LAYOUT_CHECK_CORNERS),flat-timing-hierarchy-$(corner))
 
@@ -149,3 +162,9 @@ layout-checks-fail-port:
 	$(call refused_case,clock_tree_shell,scripts/check_clock_tree.tcl,$(LAYOUT_BAD_DIR)/shell_clock_tree_limits.log,$(PORT_SHELL) $(LAYOUT_TIGHT_LIMITS),layout_limits_tight.tcl on the shell's clock tree,skew .* over)
 	$(call refused_case,flat_timing_shell,scripts/check_flat_timing.tcl,$(LAYOUT_BAD_DIR)/shell_flat_timing_spef.log,$(PORT_SHELL) CORNER=SS SPEF=$(abspath tests/cases/wmb_port_foreign.spef),wmb_port_foreign.spef as the shell's own parasitics,partial net)
 	@echo "layout checks: every bad case refused"
+
+# Top bad case
+# Fed only at the bumps of one corner, the grid must miss the drop bar.
+layout-checks-fail-top:
+	$(call refused_case,ir_drop_top,scripts/check_ir_drop.tcl,$(LAYOUT_BAD_DIR)/ir_drop_sources.log,$(TOP_IR_DROP) SOURCES=$(abspath tests/cases/wmb_top_corner_bumps.toml),wmb_top_corner_bumps.toml,drop .* over)
+	@echo "layout checks: every top bad case refused"

@@ -25,3 +25,12 @@ set limit(channel) 12.0
 
 # Timing, in ps
 set limit(slack_floor) 0.0
+
+# Static IR drop at the typical corner, in percent of its supply in volts
+set limit(ir_drop,port) 1.0
+set limit(ir_drop,top) 2.0
+set limit(typical_supply) 0.70
+
+# Memory power for the IR drop, in mW a macro
+set limit(memory_power,fakeregfile_64x64) 1.2
+set limit(memory_power,fakeregfile_32x46) 0.9
