@@ -29,8 +29,9 @@ step clock_slew_top make clock-slew-top THREADS="$threads"
 step cell_mix_top make cell-mix-top THREADS="$threads"
 step channels_top make channels-top THREADS="$threads"
 step flat_timing make flat-timing THREADS="$threads"
+step ir_drop_top make ir-drop-top THREADS="$threads"
 
 # See every check refuse its bad case
-step checks_refuse make -k scan-shift-fails-port xcheck-fails layout-checks-fail-port freeze-check-fails THREADS="$threads"
+step checks_refuse make -k scan-shift-fails-port xcheck-fails layout-checks-fail-port layout-checks-fail-top freeze-check-fails THREADS="$threads"
 
 finish_steps
