@@ -311,6 +311,27 @@ module wmb_top_tb;
     end
   end
 
+  // Hand paced beats to the channels
+  //
+  // The queue is drained from the channel clock, one beat every
+  // pace_cycles[c] edges, so that the spacing of the beats does not depend
+  // on when the core clock wakes the process that filled it.
+  wmb_beat paced[8][$];
+  int pace_cycles[8];
+  int pace_wait[8];
+
+  for (genvar channel = 0; channel < 8; channel++) begin : pacers
+    always @(posedge ch_clk[channel]) begin
+      if (pace_wait[channel] > 0) begin
+        pace_wait[channel]--;
+      end
+      else if (paced[channel].size() > 0) begin
+        feeds[channel].push(paced[channel].pop_front());
+        pace_wait[channel] = pace_cycles[channel] - 1;
+      end
+    end
+  end
+
   // Check the reset bounds at the pins
   int core_fall_core_edges;
   int core_high_edges;
@@ -802,6 +823,160 @@ module wmb_top_tb;
       join_none
     end
     wait (running == 0);
+  endtask
+
+  // Check that lines fed faster than TIMEOUT leave whole
+  //
+  // A paced line takes a 1-byte beat every four channel cycles (8.5 core
+  // cycles) against a TIMEOUT of 17, so it must never time out. It must
+  // leave as one full line, make no RdOwn and leave PARTIAL_LINES where it
+  // was. Each round covers both ways of a set. With grants stopped, every
+  // channel parks three full lines, so that the slot of the last one, at
+  // address X, stays pending, and a paced line of X then takes the other way
+  // of its set. With grants running again, two fresh paced lines follow,
+  // taken in turn.
+  task automatic check_busy_lines(int timeout, int rounds);
+    bit [31:0] full_before[8];
+    bit [31:0] partial_before[8];
+    bit [45:0] sent[$];
+    wmb_beat beats[$];
+    int lines_sent[8];
+    int widest;
+    int checked;
+    int unsigned errors_before;
+    note($sformatf("lines fed faster than TIMEOUT at %0d", timeout));
+    errors_before = error_count;
+    checked = 0;
+    wait_quiet();
+
+    // Read the counts of the quiet block
+    for (int p = 0; p < 8; p++) begin
+      ring_read(p + 1, 8'h10, full_before[p]);
+      ring_read(p + 1, 8'h14, partial_before[p]);
+      ring_write(p + 1, 8'h00, 32'd1);
+      ring_write(p + 1, 8'h04, timeout);
+      lines_sent[p] = 0;
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+      bit [45:0] parked[8];
+
+      // Park three full lines on every channel with grants stopped
+      ring_write(0, 8'h00, 32'd0);
+      for (int c = 0; c < 8; c++) begin
+        running++;
+        fork
+          automatic int channel = c;
+          begin
+            push_full_line(channel, fresh_address(channel));
+            push_full_line(channel, fresh_address(channel));
+            parked[channel] = fresh_address(channel);
+            push_full_line(channel, parked[channel]);
+            lines_sent[channel] += 3;
+            while (feeds[channel].waiting.size() > 0 || ch_busy[channel] !== 1'b0)
+              @(posedge core_clk);
+            wait_core(40);
+            running--;
+          end
+        join_none
+      end
+      wait (running == 0);
+
+      // Feed the parked address again, then a fresh pair with grants running
+      for (int step = 0; step < 2; step++) begin
+        for (int c = 0; c < 8; c++) begin
+          running++;
+          fork
+            automatic int channel = c;
+            begin
+              bit [45:0] lines[$];
+              wmb_beat pieces[$][$];
+              int cycles;
+              if (step == 0) begin
+                lines.push_back(parked[channel]);
+                pace_cycles[channel] = 4;
+              end
+              else begin
+                lines.push_back(fresh_address(channel));
+                lines.push_back(fresh_address(channel));
+                pace_cycles[channel] = 2;
+              end
+
+              // Cut each line into 1-byte beats in random order
+              foreach (lines[k]) begin
+                wmb_beat line_beats[$];
+                sent.push_back(lines[k]);
+                lines_sent[channel]++;
+                for (int first = 0; first < 64; first++)
+                  line_beats.push_back(bytes.fragment(lines[k], first, 1,
+                                                      channel_random[channel].below(first < 7 ? first + 1 : 8)));
+                for (int i = 63; i > 0; i--) begin
+                  int j;
+                  wmb_beat swap;
+                  j = channel_random[channel].below(i + 1);
+                  swap = line_beats[i];
+                  line_beats[i] = line_beats[j];
+                  line_beats[j] = swap;
+                end
+                pieces.push_back(line_beats);
+              end
+
+              // Feed the lines in turn and keep the beats for the gap check
+              for (int beat = 0; beat < 64; beat++)
+                foreach (pieces[k]) begin
+                  paced[channel].push_back(pieces[k][beat]);
+                  beats.push_back(pieces[k][beat]);
+                end
+              cycles = 0;
+              while ((paced[channel].size() > 0 || feeds[channel].waiting.size() > 0 || ch_busy[channel] !== 1'b0) &&
+                     cycles < 4000) begin
+                @(posedge core_clk);
+                cycles++;
+              end
+              if (cycles >= 4000) begin
+                fail($sformatf("channel %0d stopped taking paced beats", channel));
+                paced[channel].delete();
+              end
+              running--;
+            end
+          join_none
+        end
+        wait (running == 0);
+        if (step == 0)
+          ring_write(0, 8'h00, 32'd1);
+      end
+
+      // Let every line of the round leave whole, so that no slot stays pending
+      wait_quiet();
+      for (; checked < sent.size(); checked++)
+        if (rdown_edge.exists(sent[checked]))
+          fail($sformatf("line %h fed faster than TIMEOUT made a RdOwn", sent[checked]));
+      if (error_count > errors_before)
+        break;
+    end
+
+    // The case holds only if no paced line waited near TIMEOUT for a beat
+    widest = 0;
+    begin
+      longint last_take[bit [45:0]];
+      foreach (beats[i]) begin
+        if (last_take.exists(beats[i].addr) && beats[i].take_cycle - last_take[beats[i].addr] > widest)
+          widest = int'(beats[i].take_cycle - last_take[beats[i].addr]);
+        last_take[beats[i].addr] = beats[i].take_cycle;
+      end
+    end
+    note($sformatf("%0d paced lines, at most %0d core cycles between beats of a line", sent.size(), widest));
+    if (widest > 10)
+      fail($sformatf("a paced line waited %0d core cycles for a beat, too close to TIMEOUT at %0d", widest, timeout));
+
+    // Compare the line counts
+    for (int p = 0; p < 8; p++) begin
+      port_registers[p].full_lines = full_before[p] + lines_sent[p];
+      port_registers[p].partial_lines = partial_before[p];
+      line_counts_exact[p] = 1;
+      ring_check(p + 1, 8'h10, 1);
+      ring_check(p + 1, 8'h14, 1);
+    end
   endtask
 
   // Wait for a condition on the host, bounded
@@ -1701,6 +1876,7 @@ module wmb_top_tb;
     all_channels(6, 3, 30, 0);
     wait_quiet();
     check_idle_time(49, 64);
+    check_busy_lines(17, 16);
     flush_and_check(1);
     ring_check(0, 8'h08, 1);
 
@@ -1858,6 +2034,10 @@ module wmb_top_tb;
     core_hold_ready = 0;
     foreach (ch_low_edges[c])
       ch_low_edges[c] = 0;
+    foreach (pace_wait[c]) begin
+      pace_wait[c] = 0;
+      pace_cycles[c] = 1;
+    end
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     ch_rst_n = '0;
