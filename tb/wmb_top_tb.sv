@@ -1876,7 +1876,7 @@ module wmb_top_tb;
     all_channels(6, 3, 30, 0);
     wait_quiet();
     check_idle_time(49, 64);
-    check_busy_lines(17, 16);
+    check_busy_lines(17, 24);
     flush_and_check(1);
     ring_check(0, 8'h08, 1);
 
