@@ -240,7 +240,7 @@ The first layout of both levels to GDS, with the sign-off runs and the project's
      - The port's constraints leave each reset's hold out only against its own functional clock, so the views carry the ``scan_clk`` hold and the top's repair pads it (commit c52dd5c; the port's layout is unchanged). Shift mode never captures these D inputs, since ``scan_en`` selects the scan input, but they are timed like every other.
      - flat timing, shift hold +8.7 ps at FF (run 011)
    * - DR-36
-     - Counted with each port's 70.7 mW from its own run, the top draws 620 mW, and sign-off's static IR check reads 7.04 % on VDD and 9.49 % on VSS against the top's 2 %. The worst nodes are the ports themselves: the check takes each port's whole current (about 100 mA) at one node at the port's centre, where the port has 24 M6 pin shapes a net spread over its area, each joined to the top's M7 straps. Without the ports' power the drop was 3.37 %, in the east column around the line buffer.
+     - Sign-off's static IR check reads 7.04 % on VDD and 9.49 % on VSS at the top against 2 % (run 011). It counts the top at 620 mW, against 168 mW with the specification's memory power. The check adds the specification's power of each register file to that of the kit's typical view, whose clock pins alone draw 4.6 mW at 850 MHz, so each of the 96 register files counts at 5.8 to 5.9 mW, and each port at 70.7 mW of which 64.4 mW are its eleven memories. The worst nodes are the ports' centres, where the analysis puts a port's current on each of its M6 pin shapes.
      - major
-     - Open. The top's grid (M7 every 10.8 um, M8 and M9 every 25 um a net) was laid for the top's own logic. It needs more metal where the ports' current rises to M9, and the check's one-node model of a port needs a look of its own, with a stand-in that spreads each port's current over its pins, before the bar is judged. M8 and M9 at half the pitch gave 4.97 % and 5.86 % in a scratch build (run 011).
-     - sign-off ``ir``, ``signoff/pending`` (run 011)
+     - The top's M8 and M9 straps are laid every 12.5 um a net instead of 25 um (run 012). With every register file at the specification's figure the top draws 168 mW, and the project's IR check reads 1.10 % on VDD and 1.61 % on VSS. Sign-off's check, which can't be given that figure, still reads 4.97 % and 5.86 % and stays open as a tool item. VSS is the worse rail because the VSS bumps, offset by half a pitch, leave the west and south 50 um of the die without one, and port 4 sits in that corner.
+     - ``ir_drop_top``; sign-off ``ir`` and ``signoff/pending`` (run 012)

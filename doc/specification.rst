@@ -534,6 +534,8 @@ The static IR-drop limit of 3 % per rail is shared between the levels, because t
 
 With only one source point per bump the top's estimate rises to about 2.7 %, over its share. The sources are therefore taken at strap level.
 
+The drop is judged with each register file at the power given above, 1.2 mW or 0.9 mW, in place of its view's own figure. The sign-off command adds that figure to the power of the kit's typical view instead, which counts each register file at 5.8 to 5.9 mW and the top at 620 mW rather than 168 mW. At the top the project's own check therefore judges the 2.0 % share, and sign-off's figure is reported beside it. The top's M8 and M9 straps are 1.6 um wide and laid every 12.5 um a net to carry the ports' current.
+
 Verification and sign-off
 -------------------------
 
@@ -558,7 +560,7 @@ The port bench ``wmb_port_tb`` and the top bench ``wmb_top_tb`` are self-checkin
    * - placement, macros, grid, routing, antennas, DRC and LVS
      - the sign-off command
    * - static IR drop (1.0 % port, 2.0 % top)
-     - the sign-off command
+     - the sign-off command; at the top also the project's IR drop check, with the memories at their specified power
    * - throughput goals (6.8 and 54.4 GB/s)
      - the sign-off command, from the benches' figures
    * - latency of at most 10 core cycles
