@@ -63,6 +63,8 @@ The port's whole run with the changed constraints (commit c52dd5c):
    figures: ... setup_slack_ns=0.060932 hold_slack_ns=0.00871 ... exceptions=20 excepted_endpoints=424 ...
    SIGNOFF PASS wmb_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The layout picture is ``images/wmb_top_route_011.png``.
+
 On the top, only some checks were run alone on this layout, each with its own output folder, because the whole run of run 010 was still reading the build folder and a whole run takes about four and a half hours:
 
 .. code-block:: text

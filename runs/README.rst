@@ -137,5 +137,15 @@ Each run that decided something has a short record beside this page. The layout 
      - 0 router violations
      - not run
      - 9,577.8
+   * - 012
+     - wmb_top
+     - f5f0dd1
+     - GDS, whole sign-off run (ir open)
+     - +64.7 after the ECO (+75.9 at sign-off, flat +26.5)
+     - 0
+     - +10.5 at FF, both modes (+10.3 at sign-off, flat +8.7)
+     - 0 router violations
+     - pass
+     - 9,578.7
 
-All setup figures up to run 004 are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Runs 005 to 011 are timed on the built tree and extracted routes, in both modes at SS and FF. The top's cell area counts its own cells, not the ports or the macros. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
+All setup figures up to run 004 are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Runs 005 to 012 are timed on the built tree and extracted routes, in both modes at SS and FF. The top's cell area counts its own cells, not the ports or the macros. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
