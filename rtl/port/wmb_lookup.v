@@ -103,7 +103,13 @@ module wmb_lookup (
     // each decision, because its earlier tag data misses any insert that has
     // since left the W and V bypass.
     wire refresh = l1_valid & ~l1_fresh & ~l1_discard;
-    wire side_open = side_readout ? (~fifo_valid | l1_conflicted) : ~fifo_valid;
+
+    // Open the slot to a side token
+    // A queued read-out goes ahead of the FIFO's beat, which then enters L1
+    // without its tag data and re-reads its set in the next cycle. Waiting for
+    // an empty slot would hold every queued line for as long as the FIFO
+    // delivers a beat in each cycle. A timeout takes only an empty slot.
+    wire side_open = side_readout | ~fifo_valid;
 
     assign side_accept = side_valid & ~refresh & side_open;
 
