@@ -13,6 +13,7 @@ set tap_distance 25.0
 # Power grid
 set supply_pin_layer M6
 set strap_pitch 5.4
+set rail_strap_pitch 3.6
 
 # Routing
 set min_routing_layer M2
