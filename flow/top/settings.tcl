@@ -12,7 +12,8 @@ set tap_distance 25.0
 
 # Power grid
 set supply_pin_layer M9
-set bump_pitch 50.0
+set bump_pitch 40.0
+set bump_pad 16.0
 
 # Routing
 set min_routing_layer M2
