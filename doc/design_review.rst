@@ -244,3 +244,24 @@ The first layout of both levels to GDS, with the sign-off runs and the project's
      - major
      - The top's M8 and M9 straps are laid every 12.5 um a net instead of 25 um (run 012). With every register file at the specification's figure the top draws 168 mW, and the project's IR check reads 1.10 % on VDD and 1.61 % on VSS. Sign-off's check, which can't be given that figure, still reads 4.97 % and 5.86 % and stays open as a tool item. VSS is the worse rail because the VSS bumps, offset by half a pitch, leave the west and south 50 um of the die without one, and port 4 sits in that corner.
      - ``ir_drop_top``; sign-off ``ir`` and ``signoff/pending`` (run 012)
+
+Findings of the closure runs
+----------------------------
+
+These faults were found while the design was taken to sign-off at both levels. The change to the read-out was reviewed as the rounds above, by working the cases below through the Specification chapter and the port's RTL, and then run on both benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-37
+     - With DR-27's rule a queued line waits for a lookup slot that the FIFO leaves empty. A port whose line bus was held has queued lines, and once the bus is free its full FIFO delivers a beat in every cycle, so no queued line leaves until a set conflict stalls a beat. The top's workload run then shows empty cycles on the D2H channel (seeds 6 and 7), and a port that streams whole lines at one beat a cycle stops taking beats once its 64 slots are pending.
+     - serious
+     - A queued read-out takes the next lookup slot ahead of the FIFO's beat. The beat enters L1 without its tag data and reads its set again in the next cycle, which the held-beat refresh already does, so the insert bypass and the hit decision are unchanged. One read-out is in flight at a time and waits for R to empty, so a beat loses at most one slot in five while the queue drains and none once it is empty. Timeouts still take only empty slots. The port pipeline model leaves the lookup slots out, so it is unchanged.
+     - ``wmb_port_tb`` sustained-line runs with the line bus free and held; ``wmb_top_tb +test=workload``, ``FIGURE d2h_gbps`` for seeds 1 to 12
+

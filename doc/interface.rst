@@ -313,7 +313,7 @@ The tag table has 32 sets of 2 ways. A beat whose address misses both ways of it
 
 A line slot that has been invalidated (full, timed out or chosen as victim) is pending until its data has been read out of the merge table. A pending slot is not reused and does not hit. A line is queued once, in the cycle its byte-valid row becomes all ones, or when it is evicted. A beat that has already passed lookup when its line becomes full joins that line, and its bytes leave with it. The next beat of the address, one cycle behind, sees the invalidation and starts a new line.
 
-A line that can go to the line bus register at once is read out directly. Otherwise its slot waits in the eviction queue, which has an entry for every slot. A queued line's address and mask are read again from the tag and valid tables through a lookup slot that the FIFO leaves empty, or that a stalled beat gives up, so a waiting line never takes a beat's slot and a stalled beat can never block the line that it waits for.
+A line that can go to the line bus register at once is read out directly. Otherwise its slot waits in the eviction queue, which has an entry for every slot. A queued line's address and mask are read again from the tag and valid tables through a lookup slot, which the read-out takes ahead of the FIFO's next beat. Each queued line therefore costs one beat slot, and a stalled beat can never block the line that it waits for. Once the queue is empty, lines are read out directly again and cost no slot.
 
 A victim is chosen only when both ways hold valid lines. A beat held in lookup reads the tag table again, so it never hits on tags read before an insert that has since left the bypass. A timeout whose way has taken a new line since the timeout was chosen is dropped. A beat that finds no usable way (both ways pending, or one pending and the other holding another address) stalls in lookup until one is free, and the FIFO holds the beats behind it. ``CONFLICTS`` counts the cycles in which a beat is stalled for a conflict or a pending slot.
 

@@ -136,7 +136,7 @@ Eviction-pending line slots
 
 A line slot is invalidated when its line becomes full, times out or is chosen as a conflict victim. Its data still sits in the merge macros until R has read it, and the read can wait behind other lines when the top holds the line bus. Each line index therefore carries an eviction-pending bit. It is set at invalidation and cleared when the merge row has been read into R. A pending slot neither hits nor is allocated. A beat that finds no usable way in its set stalls in L1, the FIFO holds the beats behind it, and ``CONFLICTS`` counts the stalled cycles. Without this rule a later beat of a new line could allocate the slot and write its bytes into a row that still holds the old line.
 
-A line that can go to the line bus register at once is read out directly. Otherwise its slot waits in the eviction queue, which has an entry for every slot, in the order of invalidation. A queued line's address and mask are read again from the tag and valid macros through a lookup slot that the FIFO leaves empty or that a stalled beat gives up, so waiting lines never take a beat's slot. A line is queued once, in the cycle its byte-valid row becomes all ones or when it is evicted. A beat already past L1 when its line becomes full joins that line, and the next beat of the address sees the invalidation in L1 and starts a new line. Lines of one address therefore leave the port in the order in which they were started.
+A line that can go to the line bus register at once is read out directly. Otherwise its slot waits in the eviction queue, which has an entry for every slot, in the order of invalidation. A queued line's address and mask are read again from the tag and valid macros through a lookup slot. The read-out takes the next slot ahead of the FIFO's beat, which then enters L1 without its tag data and reads its set again in the following cycle, so each queued line costs one beat slot. Only one queued read-out is in flight at a time, and the next starts once R is empty, so while the queue drains the port still takes at least four beats in five cycles. A port that has queued lines behind a held line bus therefore sends them as fast as the bus takes them, even while its FIFO delivers a beat in every cycle. A line is queued once, in the cycle its byte-valid row becomes all ones or when it is evicted. A beat already past L1 when its line becomes full joins that line, and the next beat of the address sees the invalidation in L1 and starts a new line. Lines of one address therefore leave the port in the order in which they were started.
 
 Timeout eviction
 ~~~~~~~~~~~~~~~~
