@@ -8,7 +8,10 @@ LAYOUT_CHECK_CORNERS := SS TT FF
 
 .PHONY: layout-checks-port layout-checks-top layout-checks-fail-port flat-timing flat-timing-port flat-timing-shell-port \
 	clock-tree-port clock-slew-port cell-mix-port utilization-port \
-	clock-tree-top clock-tree-hierarchy clock-slew-top cell-mix-top channels-top ir-drop-top layout-checks-fail-top
+	clock-tree-top clock-tree-hierarchy clock-slew-top cell-mix-top channels-top ir-drop-top ir-drop-top-added layout-checks-fail-top
+
+# Checks run in the router unless a target names another tool
+LAYOUT_CHECK_TOOL = $(PNR)
 
 # Run one check: $(call layout_check,KEY,SCRIPT,LOG,SETTINGS)
 # A check ends on one line that begins with its key, the name that the
@@ -18,7 +21,7 @@ define layout_check
 	@mkdir -p $(dir $(3))
 	@echo "layout check: $(1), log in $(3)"
 	@CHECK_KEY=$(1) LIMITS=$(abspath $(LAYOUT_LIMITS)) THREADS=$(THREADS) $(4) STAGE_SCRIPT=$(abspath $(2)) \
-		timeout $(LAYOUT_CHECK_TIMEOUT) $(PNR) flow/common/run_stage.tcl < /dev/null > $(3) 2>&1; status=$$?; \
+		timeout $(LAYOUT_CHECK_TIMEOUT) $(LAYOUT_CHECK_TOOL) flow/common/run_stage.tcl < /dev/null > $(3) 2>&1; status=$$?; \
 		grep -E '^($(1):|scheduled offsets|scheduled .*MISS$$|check (constraints|endpoints))' $(3); \
 		if [ $$status -ne 0 ] || ! grep -q '^$(1): PASS' $(3); then \
 			grep -q '^$(1): FAIL' $(3) || { tail -8 $(3); echo "$(1): FAIL, the check stopped before its verdict (status $$status)"; }; \
@@ -32,7 +35,7 @@ endef
 define refused_case
 	@mkdir -p $(dir $(3))
 	@CHECK_KEY=$(1) LIMITS=$(abspath $(LAYOUT_LIMITS)) THREADS=$(THREADS) $(4) STAGE_SCRIPT=$(abspath $(2)) \
-		timeout $(LAYOUT_CHECK_TIMEOUT) $(PNR) flow/common/run_stage.tcl < /dev/null > $(3) 2>&1; status=$$?; \
+		timeout $(LAYOUT_CHECK_TIMEOUT) $(LAYOUT_CHECK_TOOL) flow/common/run_stage.tcl < /dev/null > $(3) 2>&1; status=$$?; \
 		if [ $$status -ne 0 ] && grep -q '^$(1): FAIL' $(3) && grep -Eq '^$(1): .*$(6)' $(3); then \
 			echo "bad case $(5): refused as expected"; grep -E '^$(1): (miss|FAIL)' $(3) | head -4; \
 		else \
@@ -125,16 +128,27 @@ cell-mix-top:
 
 # Top IR drop with the memories at the specification's power
 # It reads the instance powers of both levels' sign-off runs, which must have
-# ended first, and the committed bump feed points.
+# ended first, and the committed bump feed points. It runs in OpenROAD, whose
+# analysis sign-off runs; the router's own gave other figures on the same
+# inputs (see tools/README.rst).
 SIGNOFF_OUT ?= build/signoff
-TOP_IR_DROP = SCOPE=top DB=$(abspath $(TOP_DIR))/8_final.odb CHECK_DIR=$(abspath $(TOP_CHECKS)) \
+TOP_IR_DROP = SCOPE=top DEF=$(abspath $(TOP_DIR))/8_final.def PORT_LEF=$(abspath $(PORT_DIR))/wmb_port.lef \
+	CHECK_DIR=$(abspath $(TOP_CHECKS)) \
 	INSTANCE_POWER=$(abspath $(SIGNOFF_OUT))/wmb_top/power/instances.tsv \
 	PORT_POWER=$(abspath $(SIGNOFF_OUT))/wmb_port/power/instances.tsv \
 	KIT_RC=$(KIT_DIR)/setRC.tcl
 TOP_SOURCES ?= signoff/wmb_top.power.toml
 
+ir-drop-top ir-drop-top-added layout-checks-fail-top: LAYOUT_CHECK_TOOL = $(OPENROAD)
+ir-drop-top ir-drop-top-added layout-checks-fail-top: LAYOUT_CHECK_TIMEOUT = 2400
+
 ir-drop-top:
 	$(call layout_check,ir_drop_top,scripts/check_ir_drop.tcl,$(TOP_CHECKS)/ir_drop.log,$(TOP_IR_DROP) SOURCES=$(abspath $(TOP_SOURCES)))
+
+# The same analysis with each memory's figure added to its view's power, as
+# sign-off counts it, to hold the check against sign-off's figures
+ir-drop-top-added:
+	$(call layout_check,ir_drop_top,scripts/check_ir_drop.tcl,$(TOP_CHECKS)/ir_drop_added.log,$(TOP_IR_DROP) SOURCES=$(abspath $(TOP_SOURCES)) MEMORY_POWER=added CHECK_DIR=$(abspath $(TOP_CHECKS))/added)
 
 flat-timing: $(foreach corner,$(LAYOUT_CHECK_CORNERS),flat-timing-hierarchy-$(corner))
 
