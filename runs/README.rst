@@ -147,5 +147,15 @@ Each run that decided something has a short record beside this page. The layout 
      - 0 router violations
      - pass
      - 9,578.7
+   * - 013
+     - wmb_port
+     - 717b48a
+     - routing, at each FIFO depth from 8 to 24
+     - +38.1 to +111.0 (+58.8 at 16)
+     - 0
+     - +7.9 to +10.3 at FF (shift +0.6 at depth 22)
+     - 0 router violations
+     - not run
+     - 3,083.0 to 4,050.2
 
 All setup figures up to run 004 are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Runs 005 to 012 are timed on the built tree and extracted routes, in both modes at SS and FF. The top's cell area counts its own cells, not the ports or the macros. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
