@@ -192,8 +192,8 @@ The fixes of the second round changed the architecture, so the changed design wa
    * - DR-29
      - The top's own logic counts to about 25,000 cells (tags, masks, two 64-way compares, the spine selection), not 16,000.
      - minor
-     - The estimate is raised in the Specification chapter. The locked ceiling of 32,000 still holds, and the synthesized count is recorded at the first synthesis.
-     - top synthesis cell count, 40,708 cells after the snoop fixes (39,292 in run 003), 40,120 at RTL freeze
+     - The estimate is raised in the Specification chapter, and the synthesized count is recorded at the first synthesis. The top later synthesized to 40,104 standard cells, over the 32,000 planned and within sign-off's size bar of 48,000, and placed at 71,700. The specification now carries these counts, by unit and by layout stage, in place of the estimate.
+     - top synthesis cell count, 40,708 cells after the snoop fixes (39,292 in run 003), 40,120 at RTL freeze with macros and partitions; ``make cell-counts`` (run 013)
 
 Findings of the full pass
 -------------------------

@@ -10,30 +10,36 @@ Levels and units
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 18 34 20
+   :widths: 16 8 14 16 28 18
 
    * - Level
      - Copies
-     - Cells (estimate)
+     - Cells at synthesis
+     - Placed cells after routing
      - Macros
-     - Cell ceiling
+     - Planned cells (locked)
    * - ``wmb_port``
      - 8
-     - 22,000 each
+     - 17,210 each
+     - 22,586 each (run 011)
      - 2 tag (``fakeregfile_32x46``), 8 merge and 1 byte-valid (``fakeregfile_64x64``)
      - 44,000
    * - ``wmb_top`` (own logic)
      - 1
-     - 25,000
+     - 40,104
+     - 71,700 (run 012)
      - 8 line buffer (``fakeregfile_64x64``)
      - 32,000
    * - whole block
      -
-     - 201,000
+     - 177,784
+     - 252,388
      - 96
      -
 
-The cell ceilings are the locked sign-off limits. The requirements estimated the top's own logic at 16,000 cells, and a count of its tags, masks, two 64-way address compares and the spine selection gives about 25,000, which is the figure used here. Every macro is reached through the wrappers ``wmb_sram_64x64`` and ``wmb_sram_32x46``, which read synchronously (data valid in the cycle after the read edge) and return the old contents when a row is read and written at the same edge.
+Cells are counted as in section Cell counts, without macros, partitions, taps or fill. The requirements estimate about 22,000 placed cells a port and 16,000 at the top. The port comes within 3 % of its estimate. The top's own logic places at about four and a half times its estimate, so the measured counts above take the place of the estimate. The locked sign-off limits carry the planned counts, and sign-off's size check holds the synthesized cells, buffers and ties aside, to 1.5 times them (66,000 in the port and 48,000 at the top). The port passes it with 17,204 cells and the top with 40,099. No limit applies to the placed count.
+
+Every macro is reached through the wrappers ``wmb_sram_64x64`` and ``wmb_sram_32x46``, which read synchronously (data valid in the cycle after the read edge) and return the old contents when a row is read and written at the same edge.
 
 .. list-table:: Units of the port partition
    :header-rows: 1
@@ -219,7 +225,375 @@ Sizing parameter
 
 ``FIFO_DEPTH`` sets the depth of every ingress FIFO. It must be even, because the Gray pointers run through ``2 * FIFO_DEPTH`` values, and must lie between 8 and 24. Its default is 16. After the first synthesis the default is set once, to the value that brings the port nearest 22,000 cells, and is not changed after that. The value is the RTL default rather than an override, because a hardened block is instantiated without parameters.
 
-Each entry holds 124 flip-flops plus its share of the read multiplexer, about 250 cells (estimate), so the range moves the port by about 2,000 cells either way. Throughput does not depend on the depth. The pointer round trip through the two synchronizers is about five ``ch_clk`` cycles, so even 8 entries let the source write one beat per ``ch_clk`` cycle, and the FIFO fills only while the pipeline stalls.
+Throughput does not depend on the depth. The pointer round trip through the two synchronizers is about five ``ch_clk`` cycles, so even 8 entries let the source write one beat per ``ch_clk`` cycle, and the FIFO fills only while the pipeline stalls.
+
+The estimate of 22,000 counts placed cells. The routed port at depth 16 has 22,586 (run 011), 2.7 % over it. Every depth of the range was synthesized and laid out through routing by the project's flow, each in an outline at 56 % derived from its own netlist, as the outline was before the RTL freeze (run 013).
+
+.. list-table:: Port cells by FIFO depth (run 013)
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - ``FIFO_DEPTH``
+     - Cells at synthesis
+     - Placed cells after routing
+     - Against 22,000
+   * - 8
+     - 15,579
+     - 20,602
+     - −1,398
+   * - 10
+     - 16,032
+     - 21,510
+     - −490
+   * - 12
+     - 16,372
+     - 21,371
+     - −629
+   * - 14
+     - 16,745
+     - 21,538
+     - −462
+   * - 16
+     - 17,210
+     - 22,586
+     - +586
+   * - 18
+     - 17,506
+     - 23,059
+     - +1,059
+   * - 20
+     - 17,840
+     - 23,270
+     - +1,270
+   * - 22
+     - 18,283
+     - 24,058
+     - +2,058
+   * - 24
+     - 18,446
+     - 24,350
+     - +2,350
+
+An entry adds about 180 cells at synthesis, its 124 flip-flops and its share of the read multiplexer. Repair and hold buffering move the placed count by some hundreds of cells from one layout to the next, so it does not fall evenly with the depth (depth 10 places 139 cells more than depth 12). Depth 14 comes nearest 22,000, 124 cells nearer than depth 16. The default stays 16, at which the RTL and the port outline are frozen, and the sizing stands open in the sign-off pending list. Two weaknesses of the range are known. At depth 24 the equivalence proof of the synthesized port against the RTL ended undecided (run 004), and only depth 16 has a proof on record.
+
+Cell counts
+-----------
+
+A cell is a standard cell placed in the level's rows, ties included, as sign-off's placement check counts it. Macros, the port partitions at the top, taps, end caps, fill and decap are left out. The synthesis report also counts the macros and partitions (17,221 cells in the port and 40,120 at the top). You write every table of this section again from the layouts in the build folder with ``make cell-counts``, which puts them in ``build/wmb_port/cell_counts`` and ``build/wmb_top/cell_counts``.
+
+.. list-table:: Instances of the routed levels
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Counted
+     - ``wmb_port`` (run 011)
+     - ``wmb_top`` (run 012)
+   * - placed cells
+     - 22,586
+     - 71,700
+   * - with taps and end caps
+     - 24,156
+     - 78,752
+   * - with fill and decap (no decap is placed)
+     - 134,889
+     - 1,441,088
+   * - with macros and partitions, every instance
+     - 134,900
+     - 1,441,104
+
+Top cells by unit
+~~~~~~~~~~~~~~~~~
+
+The flat netlist keeps the RTL name of every register but numbers the combinational cells, so it does not tell their unit. The top is therefore synthesized a second time with every module kept. Logic is still optimized across the module borders and only then sorted into the modules, and the count refuses the result unless it holds the flat netlist's cells, type for type. The eight ``wmb_sram_64x64`` wrappers count with the line buffer. The clock gates, clock muxes, reset synchronizers and synchronizers form one row wherever they sit.
+
+.. list-table:: Cells of ``wmb_top`` by unit at synthesis
+   :header-rows: 1
+   :widths: 26 30 16 16 12
+
+   * - Unit
+     - Modules
+     - Cells
+     - Flip-flops
+     - Share
+   * - tracker
+     - ``wmb_tracker``
+     - 22,854
+     - 7,120
+     - 57.0 %
+   * - arbiter
+     - ``wmb_arbiter``
+     - 4,516
+     - 1,273
+     - 11.3 %
+   * - glue logic
+     - ``wmb_top``
+     - 3,975
+     - 0
+     - 9.9 %
+   * - host interface
+     - ``wmb_host_if``
+     - 3,810
+     - 936
+     - 9.5 %
+   * - line buffer
+     - ``wmb_line_buffer``, ``wmb_sram_64x64``
+     - 3,403
+     - 1,104
+     - 8.5 %
+   * - registers
+     - ``wmb_top_regs``
+     - 668
+     - 149
+     - 1.7 %
+   * - ring node
+     - ``wmb_ring_node``
+     - 591
+     - 181
+     - 1.5 %
+   * - clock and reset wrappers
+     - ``wmb_clock_gate``, ``wmb_clock_mux``, ``wmb_reset_sync``, ``wmb_sync``
+     - 287
+     - 10
+     - 0.7 %
+   * - total
+     -
+     - 40,104
+     - 10,773
+     - 100 %
+
+The tracker holds more than half of the top's cells: the tag and state of each of the 64 buffer lines, the 32 RdOwn entries, and the compares of every granted line and every snoop with all 64 tags. The glue logic is what synthesis left in the top's own module, and 1,954 of its cells are inverters.
+
+What the layout adds
+~~~~~~~~~~~~~~~~~~~~
+
+Each stage's DEF is compared with the one before it. The flow keeps the names of the synthesized cells, and repair, the tree and the flow's own scripts name every cell that they add after its purpose, so each added cell is sorted by its name: hold buffers, clock tree buffers (the tree's own and the scheduled and balancing delays), and port buffers on the level's pins. Any other buffer or inverter is a repeater, and anything else is restructured logic or a tie cell. A resized cell, or a flip-flop swapped for its scan twin, keeps its name and changes no count.
+
+.. list-table:: Cells of ``wmb_top`` by layout stage (run 012)
+   :header-rows: 1
+   :widths: 16 11 9 9 10 9 9 9 9 9
+
+   * - Stage
+     - Cells after it
+     - Added
+     - Removed
+     - Repeaters
+     - Logic and ties
+     - Hold buffers
+     - Clock tree
+     - Port buffers
+     - Resized or swapped
+   * - ``1_floorplan``
+     - 40,104
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``2_scan``
+     - 40,104
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 10,773
+   * - ``3_global_place``
+     - 48,782
+     - 8,678
+     - 0
+     - 8,678
+     - 0
+     - 0
+     - 0
+     - 0
+     - 33,762
+   * - ``4_place``
+     - 50,548
+     - 2,504
+     - 738
+     - 1,867
+     - 575
+     - 62
+     - 0
+     - 0
+     - 10,348
+   * - ``5_cts``
+     - 56,156
+     - 8,211
+     - 2,603
+     - 440
+     - 390
+     - 4,169
+     - 1,015
+     - 2,197
+     - 10,037
+   * - ``6_global_route``
+     - 71,363
+     - 15,207
+     - 0
+     - 13,647
+     - 0
+     - 1,560
+     - 0
+     - 0
+     - 11,051
+   * - ``7_route``
+     - 71,363
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``7_eco``
+     - 71,700
+     - 337
+     - 0
+     - 0
+     - 0
+     - 318
+     - 15
+     - 4
+     - 48
+   * - ``8_final``
+     - 71,700
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+The floorplan adds 7,052 taps and end caps and the last stage 1,362,336 fill cells, which are not counted. The scan stage swaps all 10,773 flip-flops for their scan twins, one for one. Global placement repairs slew, capacitance and fan-out on its own estimates as it goes, and placement repairs them again and restructures some logic. The tree stage adds the clock tree, buffers on the top's signal inputs and outputs (1,526 and 671) and the first hold repair. After global routing, the repair on the global routes adds 13,647 repeaters and the second hold repair 1,560 buffers. The ECO stage adds hold buffers, delay buffers on the ports' clock pins and the top's mux branch, and the buffers that setup repair had taken from four inputs.
+
+.. list-table:: Placed cells of ``wmb_top`` by origin (run 012)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Origin
+     - Cells
+     - Share
+   * - from synthesis
+     - 39,270
+     - 54.8 %
+   * - repeaters
+     - 22,316
+     - 31.1 %
+   * - logic and ties
+     - 774
+     - 1.1 %
+   * - hold buffers
+     - 6,109
+     - 8.5 %
+   * - clock tree
+     - 1,030
+     - 1.4 %
+   * - port buffers
+     - 2,201
+     - 3.1 %
+   * - total
+     - 71,700
+     - 100 %
+
+The buffers outside the clock tree are sorted by the nets that they serve. Each added buffer or inverter joins the nets on either side of it into one group, and the pins of the top and of its port partitions that the group reaches name the interface (for example ``line_data`` of a port). A group that reaches no such pin but a register file's pin counts as a register file's, and any other as the top's own logic.
+
+.. list-table:: Buffers of ``wmb_top`` outside the clock tree by the nets they serve (run 012)
+   :header-rows: 1
+   :widths: 22 10 10 10 10 10 10 10
+
+   * - Nets
+     - Repeaters, ``3_global_place``
+     - Repeaters, ``4_place``
+     - Repeaters, ``5_cts``
+     - Repeaters, ``6_global_route``
+     - Hold buffers
+     - Port buffers
+     - Total
+   * - line data
+     - 2,051
+     - 929
+     - 10
+     - 4,454
+     - 0
+     - 0
+     - 7,444
+   * - line address, mask and handshake
+     - 468
+     - 203
+     - 1
+     - 966
+     - 0
+     - 0
+     - 1,638
+   * - register ring
+     - 502
+     - 102
+     - 0
+     - 885
+     - 354
+     - 105
+     - 1,948
+   * - scan chains and scan enable
+     - 548
+     - 8
+     - 97
+     - 722
+     - 37
+     - 8
+     - 1,420
+   * - host interface
+     - 79
+     - 31
+     - 16
+     - 251
+     - 2,747
+     - 1,072
+     - 4,196
+   * - channel interface
+     - 0
+     - 0
+     - 0
+     - 0
+     - 29
+     - 1,016
+     - 1,045
+   * - register file pins
+     - 133
+     - 4
+     - 56
+     - 261
+     - 0
+     - 0
+     - 454
+   * - logic of the top
+     - 2,665
+     - 506
+     - 260
+     - 6,108
+     - 2,942
+     - 0
+     - 12,481
+   * - total
+     - 6,446
+     - 1,783
+     - 440
+     - 13,647
+     - 6,109
+     - 2,201
+     - 30,626
+
+The repeaters are counted as they stand at the end, so those that a later stage took out again are missing from their stage's column. The line buses from the ports carry 9,082 repeaters, 7,444 of them on the 512 bits of line data. Synthesis merges the eight-way line selection into one tree at the east end of the spine (design review DR-30), so the western ports' buses run the length of the spine. Hold repair puts 2,747 buffers on the host interface's nets.
+
+The routed port holds 5,376 cells more than its netlist's 17,210, among them 2,366 repeaters, 2,009 hold buffers, 868 port buffers and 241 clock tree buffers. ``make cell-counts`` writes the port's tables beside the top's.
 
 Clocks and modes
 ----------------
@@ -280,7 +654,7 @@ Utilization is the area of the standard cells, taps and macros divided by the co
 
    * - Item
      - Area
-   * - standard cells, 17,221 with scan twins counted
+   * - standard cells, 17,210 with scan twins counted
      - 3,110 um²
    * - taps
      - 46 um²
@@ -291,7 +665,7 @@ Utilization is the area of the standard cells, taps and macros divided by the co
    * - die, with a 1.08 um margin on each side
      - 80.4 by 127.4 um
 
-Placement and repair raise the cells to 3,318 um² and the utilization to 57.5 %. The port's cell count is about a fifth below the plan's estimate of 22,000, so the outline is about 7 % smaller than the plan's 80 by 130 um.
+Placement and repair raise the cells to 3,318 um² and the utilization to 57.5 %. The port's synthesized cell count is about a fifth below the estimate of 22,000 placed cells, so the outline is about 7 % smaller than the plan's 80 by 130 um.
 
 The long side must be at least 116 um, because four 28 um merge macros with their 2 um keep-outs are stacked along it. The outline above has 125.3 um of core height. If a later netlist gives less cell area, the macro arrangement changes, not the utilization. The two merge columns take about 17 um of the short side, which leaves about 61 um for the logic between them.
 
@@ -576,4 +950,4 @@ The port bench ``wmb_port_tb`` and the top bench ``wmb_top_tb`` are self-checkin
    * - hold-buffer area, SLVT share, utilization, channel widths
      - the project's area and floorplan scripts
 
-None of these checks has been run yet, and every figure in this chapter is a plan figure or an estimate. The limits stand in the locked sign-off configuration of each level, and a target that is not yet met stands in the sign-off pending list with its best figure.
+A figure of this chapter that names no run is a plan figure or an estimate. The limits stand in the locked sign-off configuration of each level, and a target that is not yet met stands in the sign-off pending list with its best figure.
