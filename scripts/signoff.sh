@@ -31,7 +31,10 @@ step channels_top make channels-top THREADS="$threads"
 step flat_timing make flat-timing THREADS="$threads"
 step ir_drop_top make ir-drop-top THREADS="$threads"
 
+# Count both levels' cells on the layouts just built
+step cell_counts make cell-counts THREADS="$threads"
+
 # See every check refuse its bad case
-step checks_refuse make -k scan-shift-fails-port xcheck-fails layout-checks-fail-port layout-checks-fail-top freeze-check-fails THREADS="$threads"
+step checks_refuse make -k scan-shift-fails-port xcheck-fails layout-checks-fail-port layout-checks-fail-top freeze-check-fails cell-counts-fail THREADS="$threads"
 
 finish_steps
