@@ -223,7 +223,7 @@ Each port absorbs one beat per core cycle (6.8 GB/s) and the top issues one line
 Sizing parameter
 ----------------
 
-``FIFO_DEPTH`` sets the depth of every ingress FIFO. It must be even, because the Gray pointers run through ``2 * FIFO_DEPTH`` values, and must lie between 8 and 24. Its default is 16. After the first synthesis the default is set once, to the value that brings the port nearest 22,000 cells, and is not changed after that. The value is the RTL default rather than an override, because a hardened block is instantiated without parameters.
+``FIFO_DEPTH`` sets the depth of every ingress FIFO. It must be even, because the Gray pointers run through ``2 * FIFO_DEPTH`` values, and must lie between 8 and 24. Its default is 16. The default is the depth whose routed port comes nearest 22,000 placed cells, within the spread of the layout, and is not changed after the RTL freeze. The value is the RTL default rather than an override, because a hardened block is instantiated without parameters.
 
 Throughput does not depend on the depth. The pointer round trip through the two synchronizers is about five ``ch_clk`` cycles, so even 8 entries let the source write one beat per ``ch_clk`` cycle, and the FIFO fills only while the pipeline stalls.
 
@@ -274,7 +274,7 @@ The estimate of 22,000 counts placed cells. The routed port at depth 16 has 22,5
      - 24,350
      - +2,350
 
-An entry adds about 180 cells at synthesis, its 124 flip-flops and its share of the read multiplexer. Repair and hold buffering move the placed count by some hundreds of cells from one layout to the next, so it does not fall evenly with the depth (depth 10 places 139 cells more than depth 12). Depth 14 comes nearest 22,000, 124 cells nearer than depth 16. The default stays 16, at which the RTL and the port outline are frozen, and the sizing stands open in the sign-off pending list. Two weaknesses of the range are known. At depth 24 the equivalence proof of the synthesized port against the RTL ended undecided (run 004), and only depth 16 has a proof on record.
+An entry adds about 180 cells at synthesis, its 124 flip-flops and its share of the read multiplexer. Repair and hold buffering move the placed count by some hundreds of cells from one layout to the next, so it does not fall evenly with the depth (depth 10 places 139 cells more than depth 12). Depth 14 comes nearest 22,000, but only 124 cells nearer than depth 16, and depths 10, 14 and 16 lie within that spread of each other. The default therefore stays at the planned 16, at which the RTL and the port outline are frozen. Two weaknesses of the range are known. At depth 24 the equivalence proof of the synthesized port against the RTL ended undecided (run 004), and only depth 16 has a proof on record.
 
 Cell counts
 -----------

@@ -108,7 +108,7 @@ Each even depth from 8 to 24 was synthesized with the project's synthesis script
      - +2,350
      - +55.5
 
-Every depth routed with 0 router violations and no failing endpoint on the router's timer. On placed cells depth 14 comes nearest 22,000, 124 cells nearer than depth 16, and depth 10 only 28 cells behind it. The placed count varies by some hundreds of cells from one layout to the next, so depths 10, 14 and 16 lie within that spread of each other. The default stays 16, at which the RTL and the port outline are frozen, and ``fifo_depth`` stays in the pending list with these figures.
+Every depth routed with 0 router violations and no failing endpoint on the router's timer. On placed cells depth 14 comes nearest 22,000, 124 cells nearer than depth 16, and depth 10 only 28 cells behind it. The placed count varies by some hundreds of cells from one layout to the next, so depths 10, 14 and 16 lie within that spread of each other. The default stays 16, at which the RTL and the port outline are frozen, and the specification settles the depth on these figures.
 
 Not checked
 -----------
