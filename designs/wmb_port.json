@@ -64,6 +64,7 @@
       "+test=reset_each +seed=7",
       "+test=reset_all +seed=8",
       "+test=reset_sweep +seed=9",
+      "+test=stream +seed=12",
       "+test=random +seed=10 +verilator+rand+reset+2",
       "+test=reset_all +seed=11 +verilator+rand+reset+2"
     ]

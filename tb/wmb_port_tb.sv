@@ -157,6 +157,12 @@ module wmb_port_tb;
   bit [45:0] parent[bit [45:0]];
   bit [45:0] set_groups[$][$];
 
+  // Channel edges that find the FIFO full
+  bit full_watch;
+  real full_time[$];
+  int unsigned full_next_id[$];
+  int unsigned id_offset;
+
   // Generate the clocks
   initial begin
     core_period = 1.176;
@@ -246,6 +252,14 @@ module wmb_port_tb;
         fail($sformatf("line %h left %0d cycles after its last beat, TIMEOUT is %0d", line_addr, idle, limit));
     end
   endfunction
+
+  // Note each channel edge that finds the FIFO full, with the next beat due
+  always @(posedge ch_clk) begin
+    if (full_watch && ch_valid === 1'b1 && ch_ready === 1'b0) begin
+      full_time.push_back($realtime);
+      full_next_id.push_back(feed.taken_count + id_offset);
+    end
+  end
 
   // Check the reset bounds at the pins
   int core_fall_ch_edges;
@@ -730,6 +744,95 @@ module wmb_port_tb;
     ring_write(8'h00, 32'd1);
   endtask
 
+  // Count the beats taken between two edges that find the FIFO full
+  //
+  // At such an edge the channel has taken exactly the FIFO's depth more beats
+  // than the read pointer it sees, which lags the core side by a fixed number
+  // of channel edges. The beats taken between two full edges are therefore
+  // the beats read in an interval of the same length. A port that reads a
+  // beat in every core cycle reads the whole cycles of that interval or one
+  // more.
+  function automatic bit channel_intake(int unsigned from_id, int unsigned to_id, output int unsigned beats,
+                                        output real cycles);
+    int first;
+    int last;
+    first = -1;
+    last = -1;
+    foreach (full_time[i]) begin
+      if (first < 0 && full_next_id[i] >= from_id)
+        first = i;
+      if (full_next_id[i] <= to_id)
+        last = i;
+    end
+    if (first < 0 || last <= first)
+      return 0;
+    if (full_next_id[first] - from_id > 32 || to_id - full_next_id[last] > 32)
+      return 0;
+    beats = full_next_id[last] - full_next_id[first];
+    cycles = (full_time[last] - full_time[first]) / core_period;
+    return 1;
+  endfunction
+
+  // Check that every line of a stream left whole, once and in order
+  function automatic void check_stream_order(int unsigned first_id, int count, output longint leave_cycle[]);
+    int due;
+    leave_cycle = new[count];
+    foreach (leave_cycle[k])
+      leave_cycle[k] = -1;
+    due = 0;
+    foreach (log_last_beat[i]) begin
+      int index;
+      if (log_last_beat[i] < first_id || log_last_beat[i] >= first_id + 8 * count)
+        continue;
+      index = (log_last_beat[i] - first_id) / 8;
+      if (!log_full[i] || (log_last_beat[i] - first_id) % 8 != 7) begin
+        fail($sformatf("line %0d of the stream (%h) left as a partial line", index, log_addr[i]));
+        continue;
+      end
+      if (index != due)
+        fail($sformatf("line %0d of the stream left where line %0d was due", index, due));
+      leave_cycle[index] = log_cycle[i];
+      due = index + 1;
+    end
+    foreach (leave_cycle[k])
+      if (leave_cycle[k] < 0) begin
+        fail($sformatf("line %0d of the stream never left", k));
+        break;
+      end
+  endfunction
+
+  // Judge the lines and beats of one window of a stream
+  task automatic judge_window(string name, int unsigned first_id, longint leave_cycle[], int low, int high);
+    longint span;
+    longint widest;
+    int unsigned beats;
+    real cycles;
+    for (int k = low; k < high; k++)
+      if (leave_cycle[k] < 0) begin
+        fail($sformatf("%s: line %0d of the window never left", name, k));
+        return;
+      end
+    span = leave_cycle[high - 1] - leave_cycle[low];
+    widest = 0;
+    for (int k = low + 1; k < high; k++)
+      if (leave_cycle[k] - leave_cycle[k - 1] > widest)
+        widest = leave_cycle[k] - leave_cycle[k - 1];
+    note($sformatf("%s: lines %0d to %0d of the stream left over %0d core cycles, at most %0d apart",
+                   name, low, high - 1, span, widest));
+    $display("FIGURE %s_egress_gbps %0.2f", name, real'(high - 1 - low) / real'(span) * 64.0 * 0.85);
+    if (span > 8 * (high - 1 - low))
+      fail($sformatf("%s: %0d lines left in %0d core cycles, fewer than one in eight", name, high - low, span));
+
+    if (!channel_intake(first_id + 8 * low, first_id + 8 * high, beats, cycles)) begin
+      fail($sformatf("%s: the FIFO was not full at both ends of the window", name));
+      return;
+    end
+    note($sformatf("%s: %0d beats taken in %0.2f core cycles between full FIFO edges", name, beats, cycles));
+    $display("FIGURE %s_ingress_gbps %0.2f", name, real'(beats) / cycles * 8.0 * 0.85);
+    if (beats < $floor(cycles + 0.001))
+      fail($sformatf("%s: the port took fewer beats than core cycles", name));
+  endtask
+
   // Reset helpers
   task automatic core_reset(real length);
     int group;
@@ -816,6 +919,143 @@ module wmb_port_tb;
     ready_mode = 2;
     ready_percent = 90;
     push_traffic(200, 16, 10, 10);
+    flush_and_check(1);
+  endtask
+
+  // Test: lines leaving while the FIFO streams
+  //
+  // Whole lines cycle through sets found by discovery with timeouts off, so
+  // no set conflict or timeout can cut a line. The channel runs at 1 GHz, so
+  // the FIFO stays full and the port can take a beat in every core cycle.
+  task automatic test_stream();
+    bit [45:0] lines[$];
+    int unsigned first_id;
+    longint leave_cycle[];
+    int count;
+
+    discover_sets(200, 46'h0_2468_0000);
+    foreach (set_groups[g])
+      if (set_groups[g].size() >= 2)
+        lines.push_back(set_groups[g][0]);
+    if (lines.size() < 24) begin
+      fail($sformatf("only %0d sets found, the stream needs 24", lines.size()));
+      return;
+    end
+    ready_mode = 1;
+    ring_write(8'h00, 32'd0);
+    wait_taken();
+    wait_core(40);
+    id_offset = feed.next_id - feed.taken_count;
+
+    // Stream with the line bus always ready
+    note($sformatf("320 whole lines over %0d sets with the line bus ready", lines.size()));
+    log_cycle.delete();
+    log_addr.delete();
+    log_full.delete();
+    log_last_beat.delete();
+    full_time.delete();
+    full_next_id.delete();
+    first_id = feed.next_id;
+    count = 320;
+    for (int line = 0; line < count; line++)
+      push_full_line(lines[line % lines.size()]);
+    @(negedge ch_clk);
+    ch_half_period = 0.5;
+    full_watch = 1;
+    wait_taken();
+    full_watch = 0;
+    @(negedge ch_clk);
+    ch_half_period = 1.25;
+    wait_lines_out(4000);
+    check_stream_order(first_id, count, leave_cycle);
+    note($sformatf("FIFO full at %0d channel edges", full_time.size()));
+    judge_window("stream", first_id, leave_cycle, 32, count - 32);
+
+    // Hold the line bus while the FIFO streams, then release it
+    begin
+      int pushed;
+      int target;
+      int stage;
+      int finished;
+      int held_first;
+      int held_count;
+      int hold_edges;
+      int unsigned release_id;
+      longint release_cycle;
+      longint held_last;
+
+      note("whole lines with the line bus held while the FIFO streams");
+      log_cycle.delete();
+      log_addr.delete();
+      log_full.delete();
+      log_last_beat.delete();
+      full_time.delete();
+      full_next_id.delete();
+      first_id = feed.next_id;
+      pushed = 0;
+      target = 1 << 20;
+      stage = 0;
+      hold_edges = 0;
+      @(negedge ch_clk);
+      ch_half_period = 0.5;
+      full_watch = 1;
+      while (pushed < target || feed.waiting.size() > 0 || ch_busy) begin
+        int unsigned next_id;
+        while (pushed < target && feed.waiting.size() < 32) begin
+          push_full_line(lines[pushed % lines.size()]);
+          pushed++;
+        end
+        @(posedge ch_clk);
+        next_id = feed.taken_count + id_offset;
+
+        // Count the lines whose last beat is at least 32 beats behind the
+        // channel. The FIFO holds at most 24, so each of them has been
+        // completed in the port.
+        finished = next_id - first_id >= 40 ? (next_id - first_id - 40) / 8 + 1 : 0;
+        case (stage)
+          0: if (full_time.size() > 0 && log_cycle.size() >= 8) begin
+            ready_mode = 0;
+            stage = 1;
+            note($sformatf("line bus held after %0d lines", log_cycle.size()));
+          end
+          1: begin
+            hold_edges++;
+            if (finished - log_cycle.size() >= 16) begin
+              ready_mode = 1;
+              release_id = next_id;
+              release_cycle = core_cycle;
+              held_first = log_cycle.size();
+              held_count = finished - log_cycle.size();
+              target = (release_id - first_id + 7) / 8 + 256;
+              stage = 2;
+              note($sformatf("line bus released with lines %0d to %0d finished and waiting", held_first,
+                             held_first + held_count - 1));
+            end
+            else if (hold_edges > 4000) begin
+              fail($sformatf("only %0d finished lines wait after 4000 channel cycles of hold", finished - log_cycle.size()));
+              ready_mode = 1;
+              target = pushed;
+              stage = 3;
+            end
+          end
+          default: ;
+        endcase
+      end
+      full_watch = 0;
+      @(negedge ch_clk);
+      ch_half_period = 1.25;
+      if (stage == 2)
+        note($sformatf("the channel took the stream's last beat %0d core cycles after the release, %0d lines in all",
+                       core_cycle - release_cycle, pushed));
+      wait_lines_out(40000);
+      if (stage == 2) begin
+        check_stream_order(first_id, target, leave_cycle);
+        held_last = leave_cycle[held_first + held_count - 1];
+        note($sformatf("the held lines left %0d to %0d core cycles after the release",
+                       leave_cycle[held_first] - release_cycle, held_last - release_cycle));
+        judge_window("backlog", first_id, leave_cycle, target - 128, target);
+      end
+    end
     flush_and_check(1);
   endtask
 
@@ -1465,6 +1705,8 @@ module wmb_port_tb;
     timeout_value = 0;
     watch_on = 0;
     watch_lines = 0;
+    full_watch = 0;
+    id_offset = 0;
     ready_mode = 0;
     ready_percent = 100;
     next_group = 0;
@@ -1503,6 +1745,7 @@ module wmb_port_tb;
 
     case (test_name)
       "workload": test_workload();
+      "stream": test_stream();
       "random": test_random();
       "conflict": test_conflict();
       "timeout": test_timeout();
