@@ -1045,14 +1045,16 @@ module wmb_top_tb;
   //
   // Grants are stopped through the ring until every channel is held off,
   // so each port holds whole lines and a full FIFO. Once grants resume, the
-  // window runs from the first write to the write of the first port's last
-  // line taken before the release.
+  // window runs from the first write until some port has written the last
+  // line that it had taken before the release, so every port holds lines
+  // throughout.
   task automatic measure_d2h();
     bit [45:0] lines_of [8][$];
     int unsigned taken_at_release [8];
     longint first_edge;
     longint end_edge;
     int count;
+    int empty_cycles;
     real rate;
     note("d2h measurement");
     host.credit_delay_max = 2;
@@ -1120,17 +1122,16 @@ module wmb_top_tb;
     end
     first_edge = host.write_edges[0];
     end_edge = -1;
-    // Leave out the last 4 lines of each channel, because up to 32 of their
-    // beats may still wait in the FIFO and the pipeline at the release.
     for (int c = 0; c < 8; c++) begin
       longint last;
-      if (taken_at_release[c] < 5) begin
+      note($sformatf("channel %0d held %0d whole lines at the release", c, taken_at_release[c]));
+      if (taken_at_release[c] == 0) begin
         fail($sformatf("channel %0d held only %0d lines at the release", c, taken_at_release[c]));
         return;
       end
       last = -1;
       foreach (host.write_addrs[i])
-        if (host.write_addrs[i] == lines_of[c][taken_at_release[c] - 5])
+        if (host.write_addrs[i] == lines_of[c][taken_at_release[c] - 1])
           last = host.write_edges[i];
       if (last < 0) begin
         fail($sformatf("the last held line of channel %0d was never written", c));
@@ -1150,10 +1151,14 @@ module wmb_top_tb;
     rate = real'(count) / real'(end_edge - first_edge + 1);
     note($sformatf("%0d writes in %0d core cycles, completions held %0d cycles for want of an H2D response credit",
                    count, end_edge - first_edge + 1, host.response_starved));
+    empty_cycles = 0;
     for (int i = 1; i < host.write_edges.size() && host.write_edges[i] <= end_edge; i++)
-      if (host.write_edges[i] != host.write_edges[i - 1] + 1)
+      if (host.write_edges[i] != host.write_edges[i - 1] + 1) begin
         note($sformatf("no write in the %0d cycles before cycle %0d of the window",
                        host.write_edges[i] - host.write_edges[i - 1] - 1, host.write_edges[i] - first_edge));
+        empty_cycles += host.write_edges[i] - host.write_edges[i - 1] - 1;
+      end
+    note($sformatf("%0d cycles of the window without a write", empty_cycles));
     $display("FIGURE d2h_gbps %0.2f", rate * 64.0 * 0.85);
     host.credit_delay_max = 8;
     host.pull_delay_max = 30;
