@@ -981,8 +981,7 @@ module wmb_port_tb;
       int held_count;
       int hold_edges;
       int unsigned release_id;
-      longint release_cycle;
-      longint held_last;
+      realtime release_time;
 
       note("whole lines with the line bus held while the FIFO streams");
       log_cycle.delete();
@@ -1023,7 +1022,7 @@ module wmb_port_tb;
             if (finished - log_cycle.size() >= 16) begin
               ready_mode = 1;
               release_id = next_id;
-              release_cycle = core_cycle;
+              release_time = $realtime;
               held_first = log_cycle.size();
               held_count = finished - log_cycle.size();
               target = (release_id - first_id + 7) / 8 + 256;
@@ -1045,14 +1044,13 @@ module wmb_port_tb;
       @(negedge ch_clk);
       ch_half_period = 1.25;
       if (stage == 2)
-        note($sformatf("the channel took the stream's last beat %0d core cycles after the release, %0d lines in all",
-                       core_cycle - release_cycle, pushed));
+        note($sformatf("the channel took the stream's last beat %0.1f ns after the release, %0d lines in all",
+                       $realtime - release_time, pushed));
       wait_lines_out(40000);
       if (stage == 2) begin
         check_stream_order(first_id, target, leave_cycle);
-        held_last = leave_cycle[held_first + held_count - 1];
-        note($sformatf("the held lines left %0d to %0d core cycles after the release",
-                       leave_cycle[held_first] - release_cycle, held_last - release_cycle));
+        note($sformatf("the held lines left over %0d core cycles",
+                       leave_cycle[held_first + held_count - 1] - leave_cycle[held_first]));
         judge_window("backlog", first_id, leave_cycle, target - 128, target);
       end
     end
