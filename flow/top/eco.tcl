@@ -152,7 +152,8 @@ set marker_count [regexp -all -line {^\s*violation type} $report]
 
 # Route the nets at the markers again
 # The router can settle on a few markers where the changed cells crowd a
-# channel. Their nets are unrouted and routed once more, at most twice.
+# channel. Their nets lose their wires, keep their guides and are routed once
+# more, at most twice.
 for {set round 1} {$marker_count > 0 && $round <= 2} {incr round} {
   set marked {}
   foreach {-> name} [regexp -all -inline {net:(\S+)} $report] {
@@ -160,12 +161,10 @@ for {set round 1} {$marker_count > 0 && $round <= 2} {incr round} {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set marked $name $net }
   }
   puts "route: $marker_count marker(s) left, round $round unroutes their [dict size $marked] net(s)"
-  global_route -start_incremental
   dict for {name net} $marked {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  global_route -end_incremental
   detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc $::env(OUT_DIR)/7_eco.drc.rpt -verbose 1
   drt::check_drc -output_file $::env(OUT_DIR)/7_eco.check.rpt
