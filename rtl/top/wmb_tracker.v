@@ -234,6 +234,8 @@ module wmb_tracker (
     // Hold buffered writes while a compared snoop has a line to forward
     // Leave out the wait for a response ahead, so that a MERGED line that a held snoop has
     // matched never issues its DirtyEvict. The snoop also takes the read port when it commits.
+    // A MERGED line also waits while any snoop is in the block, because a snoop queued behind
+    // another may have arrived before the line's data, and must then find the line unwritten.
     wire        snoop_wants_read = snoop_valid & snoop_fresh & snoop_forward;
     wire        compare_line_hit = compare_key == line_addr;
 
@@ -260,7 +262,7 @@ module wmb_tracker (
     wire        queue_hazard = |(queue_onehot & mask_update_lines);
     wire        queue_open = queue_valid & ~queue_blocked;
 
-    wire        issue_merged = merged_ready & write_credit & ~snoop_wants_read;
+    wire        issue_merged = merged_ready & write_credit & ~snoop_valid;
     wire        issue_parked = ~issue_merged & queue_open & queue_parked & write_credit & ~snoop_wants_read;
     wire        issue_rdown = ~issue_merged & queue_open & queue_wait_rdown & ~queue_hazard & rdown_credit;
     wire        issue_buffered_write = issue_merged | issue_parked;
