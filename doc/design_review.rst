@@ -240,10 +240,10 @@ The first layout of both levels to GDS, with the sign-off runs and the project's
      - The port's constraints leave each reset's hold out only against its own functional clock, so the views carry the ``scan_clk`` hold and the top's repair pads it (commit c52dd5c; the port's layout is unchanged). Shift mode never captures these D inputs, since ``scan_en`` selects the scan input, but they are timed like every other.
      - flat timing, shift hold +8.7 ps at FF (run 011)
    * - DR-36
-     - Sign-off's static IR check reads 7.04 % on VDD and 9.49 % on VSS at the top against 2 % (run 011). It counts the top at 620 mW, against 168 mW with the specification's memory power. The check adds the specification's power of each register file to that of the kit's typical view, whose clock pins alone draw 4.6 mW at 850 MHz, so each of the 96 register files counts at 5.8 to 5.9 mW, and each port at 70.7 mW of which 64.4 mW are its eleven memories. The worst nodes are the ports' centres, where the analysis puts a port's current on each of its M6 pin shapes.
+     - Sign-off's static IR check reads 7.04 % on VDD and 9.49 % on VSS at the top against 2 % (run 011). It counts the top at 620 mW, against 168 mW with the specification's memory power, because it adds the specification's power of each register file to that of the kit's typical view, whose clock pins alone draw 4.6 mW at 850 MHz. The worst nodes are the ports' centres, where the analysis puts a port's current at the middle of each of its M6 pins, about 5 um from the nearest M7 strap of the top's 10.8 um grid.
      - major
-     - The top's M8 and M9 straps are laid every 12.5 um a net instead of 25 um (run 012). With every register file at the specification's figure the top draws 168 mW, and the project's IR check reads 1.10 % on VDD and 1.61 % on VSS. Sign-off's check, which can't be given that figure, still reads 4.97 % and 5.86 % and stays open as a tool item. VSS is the worse rail because the VSS bumps, offset by half a pitch, leave the west and south 50 um of the die without one, and port 4 sits in that corner.
-     - ``ir_drop_top``; sign-off ``ir`` and ``signoff/pending`` (run 012)
+     - The top's grid is designed to meet 2 % at the command's own 620 mW (run 014): M8 and M9 straps of 1.8 um every 6.25 um a net, M7 straps every 2.7 um over each port, and a 40 um bump array of 16 um pads for each rail, the VSS array offset by half a pitch in both directions so that no edge lacks a VSS bump. The project's IR check runs the analysis that sign-off runs, and on run 012's layout at 620 mW it gave sign-off's 4.97 % and 5.86 % exactly. The port's M5 straps are denser (every 3.6 um, and 1.08 um over the register files), which takes the port's own drop from 0.82 % to 0.55 %.
+     - ``ir_drop_top`` and ``make ir-drop-top-added``; sign-off ``ir`` at both levels (run 014)
 
 Findings of the closure runs
 ----------------------------
@@ -264,4 +264,9 @@ These faults were found while the design was taken to sign-off at both levels. T
      - serious
      - A queued read-out takes the next lookup slot ahead of the FIFO's beat. The beat enters L1 without its tag data and reads its set again in the next cycle, which the held-beat refresh already does, so the insert bypass and the hit decision are unchanged. One read-out is in flight at a time and waits for R to empty, so a beat loses at most one slot in five while the queue drains and none once it is empty. Timeouts still take only empty slots. The port pipeline model leaves the lookup slots out, so it is unchanged.
      - ``wmb_port_tb`` sustained-line runs with the line bus free and held; ``wmb_top_tb +test=workload``, ``FIGURE d2h_gbps`` for seeds 1 to 12
+   * - DR-38
+     - A snoop waits in the host interface's queue while the snoop ahead of it waits for another line's H2D data. A line that the second snoop met after its ``GO`` and before its data merges its data meanwhile and issues its DirtyEvict, and the snoop then voids it. The Interface chapter's table asks for the merged line without a write, and the top bench's ``reset`` run with seed 6 failed on it once the ports sent lines at full rate (DR-37).
+     - serious
+     - A ``MERGED`` line issues no write while any snoop is in the tracker, compared or not. A snoop reaches the tracker two cycles after it arrives, and a line's data takes four to merge and issue, so every snoop that arrives before a line's data holds that line's write. The head snoop itself waits only for H2D data, a line in the decision stage or credits, none of which waits for a merged write, so no deadlock follows. Full lines (``ItoMWr``) are not held.
+     - ``wmb_top_tb +test=reset +seed=6``. The host protocol model takes each address's snoop on its own, without the block's queue, so it does not reach this case
 

@@ -459,7 +459,7 @@ A snoop never waits for a D2H request or its credit. It may wait for a response 
 
 Snoops are answered in the order they arrive, and a second snoop of one address sees the state that the first left. The controller delivers every H2D response and H2D data before any snoop that the host sent after it. Within one cycle the block applies, in this order: H2D responses, H2D data, the snoop, then the granted line. A response that arrives after a snoop is applied after that snoop has been answered. A granted line never merges into a line that a snoop frees in the same cycle. It starts a new line.
 
-A ``MERGED`` line that a waiting snoop has matched issues no write, and the snoop takes its data. A line may still issue its write in the few cycles between a snoop's arrival and its compare, and the snoop then finds it in ``WRITE_PEND``. Once a snoop has voided a ``WRITE_PEND`` line, a later snoop of that address finds no owned line. The void takes effect in the controller in the cycle of the snoop response. ``RspIFwdM`` is also the answer for an ``ItoMWr`` in ``WRITE_PEND``, although the block did not own that line before the write. The host takes no snoop answer as a reason to send a ``RdOwn``'s data early, and it never lets a snoop overtake a ``GO`` that it sent earlier.
+A ``MERGED`` line issues no write while any snoop waits in the block, and a snoop that matches it takes its data. This holds for a snoop queued behind another, so a snoop that arrives before a line's data always finds the line unwritten. A line whose data arrived before the snoop may still issue its write in the two cycles before the snoop reaches the tracker, and the snoop then finds it in ``WRITE_PEND``. Once a snoop has voided a ``WRITE_PEND`` line, a later snoop of that address finds no owned line. The void takes effect in the controller in the cycle of the snoop response. ``RspIFwdM`` is also the answer for an ``ItoMWr`` in ``WRITE_PEND``, although the block did not own that line before the write. The host takes no snoop answer as a reason to send a ``RdOwn``'s data early, and it never lets a snoop overtake a ``GO`` that it sent earlier.
 
 H2D data that arrives before ``GO`` is kept and merged, and a snoop in between is answered ``RspIHitI``. The host never sends data with or before ``GO_Err``. A host message for a CQID that does not expect it (a ``GO`` or data for a free line, a second ``GO``, data for a line that has not issued ``RdOwn``) is ignored. ``HOST_ERRORS`` counts ``GO_Err`` responses only.
 
