@@ -40,10 +40,15 @@ foreach instance_name [lsort -unique [lmap row $scheduled_pins { lindex $row 0 }
 }
 
 # Note every cell's master and place
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
 }
+
+set before [cell_places]
 
 # Insert the macro delays noted above
 foreach buffer_name $delayed_buffers {
@@ -81,109 +86,129 @@ settle_port_clocks scan_clk shift_SS [lmap port [lsort -dictionary $ports] { str
   [[$mux_branch getInst] getName]/A [dict get $port_latency scan_clk] $clock_delay_buffer
 hold_distribution scan_clk
 
-# Repair the last misses on the extracted routes
+# Repair, place and route one ECO round
 # Only cells on failing paths change, so that the rest of the routing stands.
-global_route -start_incremental
-repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-
-# Repair the slew and load limits on the extracted routes
-# Routing a crowded spot again can leave a net longer than its driver serves.
-# The repair runs only where the routes break a limit, since it also buffers
-# long wires, and a buffer placed for that can land far from its load. As at
-# global route, the scan enables are freed for it, so that it does not pass
-# their nets by as constant.
-if {[report_limit_violations "before the ECO"] > 0} {
-  foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports {scan_en scan_mode}]
+# Routing a crowded spot again can leave a net longer than its driver serves,
+# so the slew and load repair runs only where the extracted routes break a
+# limit, since it also buffers long wires, and a buffer placed for that can
+# land far from its load. As at global route, the scan enables are freed for
+# it, so that it does not pass their nets by as constant.
+proc repair_round {label before} {
+  global block eco_setup_margin eco_hold_margin port_buffer min_routing_layer max_routing_layer
+  global_route -start_incremental
+  repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  if {[report_limit_violations $label] > 0} {
+    foreach mode {func shift} {
+      set_mode $mode
+      unset_case_analysis [get_ports {scan_en scan_mode}]
+    }
+    set_mode func
+    repair_design
+    read_mode_constraints {func shift}
   }
-  set_mode func
-  repair_design
-  read_mode_constraints {func shift}
-}
 
-# Give every input that reaches logic its buffer back
-# Setup repair takes out a lone buffer behind an input where that pays, and
-# sign-off wants a buffer between each switching port and the logic.
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} { continue }
-  set net [$bterm getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 0} { continue }
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} { continue }
-  set box [$bterm getBBox]
-  insert_buffer -buffer_cell $port_buffer -net [$net getName] \
-    -location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]] \
-    -buffer_name port_buffer -net_name port_buffer
-  puts "eco: buffer restored behind [$bterm getName]"
-}
-detailed_placement
-
-# Unroute the nets of new, resized and moved cells
-set touched_nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+  # Give every input that reaches logic its buffer back
+  # Setup repair takes out a lone buffer behind an input where that pays, and
+  # sign-off wants a buffer between each switching port and the logic.
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} { continue }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} { continue }
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} { continue }
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+      -location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name port_buffer -net_name port_buffer
+    puts "eco: buffer restored behind [$bterm getName]"
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched_nets [$net getName] $net }
+  detailed_placement
+
+  # Unroute the nets of new, resized and moved cells
+  set touched_nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched_nets [$net getName] $net }
+    }
   }
-}
-
-dict for {name net} $touched_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched_nets] net(s) of changed cells unrouted"
-global_route -end_incremental
-global_connect
-
-# Route the changes
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $::env(OUT_DIR)/7_eco.drc.rpt -verbose 1
-drt::check_drc -output_file $::env(OUT_DIR)/7_eco.check.rpt
-set report_file [open $::env(OUT_DIR)/7_eco.check.rpt]
-set report [read $report_file]
-close $report_file
-set marker_count [regexp -all -line {^\s*violation type} $report]
-
-# Route the nets at the markers again
-# The router can settle on a few markers where the changed cells crowd a
-# channel. Their nets lose their wires, keep their guides and are routed once
-# more, at most twice.
-for {set round 1} {$marker_count > 0 && $round <= 2} {incr round} {
-  set marked {}
-  foreach {-> name} [regexp -all -inline {net:(\S+)} $report] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set marked $name $net }
-  }
-  puts "route: $marker_count marker(s) left, round $round unroutes their [dict size $marked] net(s)"
-  dict for {name net} $marked {
+  dict for {name net} $touched_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
+  puts "eco: [dict size $touched_nets] net(s) of changed cells unrouted"
+  global_route -end_incremental
+  global_connect
+
+  # Route the changes
   detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc $::env(OUT_DIR)/7_eco.drc.rpt -verbose 1
+  set marker_count [check_routes]
+
+  # Route the nets at the markers again
+  # The router can settle on a few markers where the changed cells crowd a
+  # channel. Their nets are unrouted and routed once more, at most twice.
+  for {set round 1} {$marker_count > 0 && $round <= 2} {incr round} {
+    set marked {}
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $::route_report] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set marked $name $net }
+    }
+    puts "route: $marker_count marker(s) left, round $round unroutes their [dict size $marked] net(s)"
+    global_route -start_incremental
+    dict for {name net} $marked {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+      -output_drc $::env(OUT_DIR)/7_eco.drc.rpt -verbose 1
+    set marker_count [check_routes]
+  }
+  puts "route: $marker_count router violation(s) after the ECO, listed in $::env(OUT_DIR)/7_eco.check.rpt"
+  return $marker_count
+}
+
+# Save the stage and time its extracted routes
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+proc save_and_extract {} {
+  write_db $::env(OUT_DIR)/7_eco.odb
+  write_def $::env(OUT_DIR)/7_eco.def
+  write_verilog $::env(OUT_DIR)/7_eco.v
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $::env(OUT_DIR)/7_eco.spef
+  read_spef $::env(OUT_DIR)/7_eco.spef
+}
+
+# Count the router's markers
+proc check_routes {} {
   drt::check_drc -output_file $::env(OUT_DIR)/7_eco.check.rpt
   set report_file [open $::env(OUT_DIR)/7_eco.check.rpt]
-  set report [read $report_file]
+  set ::route_report [read $report_file]
   close $report_file
-  set marker_count [regexp -all -line {^\s*violation type} $report]
+  return [regexp -all -line {^\s*violation type} $::route_report]
 }
-puts "route: $marker_count router violation(s) after the ECO, listed in $::env(OUT_DIR)/7_eco.check.rpt"
 
-# Save the stage
-write_db $::env(OUT_DIR)/7_eco.odb
-write_def $::env(OUT_DIR)/7_eco.def
-write_verilog $::env(OUT_DIR)/7_eco.v
+# Repair, route and time the first round
+# A second round repairs what the first round's routes broke, because the
+# changed nets can detour through the spine's crowded channel mouths.
+set marker_count [repair_round "before the ECO" $before]
+save_and_extract
+set limit_misses [report_limit_violations "after the first round"]
+set setup_slack [sta::worst_slack -max]
+if {$marker_count == 0 && ($limit_misses > 0 || $setup_slack < 0)} {
+  puts [format "eco: second round for %d slew or load violation(s) and setup WNS %.1f ps" $limit_misses $setup_slack]
+  set marker_count [repair_round "after the first round" [cell_places]]
+  save_and_extract
+}
 
-# Time the extracted routes again
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $::env(OUT_DIR)/7_eco.spef
-read_spef $::env(OUT_DIR)/7_eco.spef
+# Report the stage
 report_tree_figures core_clk
 set offset_misses [report_scheduled_offsets $scheduled_pins core_clk $schedule_tolerance]
 report_corner_timing "after the ECO"

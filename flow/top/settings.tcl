@@ -48,7 +48,7 @@ set ring_delay_buffer BUFx4f_ASAP7_75t_L
 set routing_layer_adjustments {M2 0.5 M3 0.4 M4-M7 0.3}
 
 # Timing ECO
-set eco_setup_margin 50
+set eco_setup_margin 10
 set eco_hold_margin 5
 set port_buffer BUFx4f_ASAP7_75t_L
 set clock_pin_slew_ss 62.0
