@@ -116,7 +116,7 @@ Every output of the block is driven from a flip-flop, except ``scan_out``, whose
 Power
 -----
 
-The block is fed through M8 and M9 from a bump array with a VDD and a VSS bump at least every 50 um. The static IR-drop limit of 3 % per rail is measured from the bumps and is shared between the levels, 1.0 % inside a port and 2.0 % in the top's grid, because the two drops add. Any drop in the package and the bumps is outside the block's budget. The macros alone draw about 110 mW, and the Specification chapter, section Layers and power, gives the breakdown.
+The block is fed through M8 and M9 from a bump array. Each rail has a 16 um square pad every 40 um in both directions, and the VSS array is offset by half a pitch in both directions from the VDD array, with the first VDD pad centred 20 um from the die's south-west corner. Every pad lands on the M9 straps of its rail (1.8 um wide, every 6.25 um a net). ``signoff/wmb_top.power.toml`` lists the feed points under the pads, which the IR analyses take as the rails' sources. The static IR-drop limit of 3 % per rail is measured from the bumps and is shared between the levels, 1.0 % inside a port and 2.0 % in the top's grid, because the two drops add. Any drop in the package and the bumps is outside the block's budget. The macros alone draw about 110 mW, and the Specification chapter, section Layers and power, gives the breakdown.
 
 Scan
 ----

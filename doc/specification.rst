@@ -734,7 +734,7 @@ Pin edges
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-Ports route on M1 to M6, with their supply grid on M1, M2, M5 and M6 and their supply pins on M6. The top routes signals up to M7, carries power on M8 and M9 and joins each port's M6 pins through via stacks. The grid is fed from a bump array with a VDD and a VSS bump at least every 50 um, and the IR analysis takes its sources at points on the M9 straps under each bump.
+Ports route on M1 to M6, with their supply grid on M1, M2, M5 and M6 and their supply pins on M6. The top routes signals up to M7, carries power on M8 and M9 and joins each port's M6 pins through via stacks. The grid is fed from a bump array with a 16 um pad of each rail every 40 um, and the IR analysis takes its sources on the M9 straps under each pad.
 
 The macros draw 1.2 mW per 64x64 and 0.9 mW per 32x46 macro, which is 12.6 mW per port, 9.6 mW at the top and 110.4 mW in all.
 
@@ -906,9 +906,11 @@ The static IR-drop limit of 3 % per rail is shared between the levels, because t
      - 3.0 %
      - about 1.5 %
 
-With only one source point per bump the top's estimate rises to about 2.7 %, over its share. The sources are therefore taken at strap level.
+With only one source point per bump the top's estimate rises to about 2.7 %, over its share. The sources are therefore the bump pads as drawn.
 
-The drop is judged with each register file at the power given above, 1.2 mW or 0.9 mW, in place of its view's own figure. The sign-off command adds that figure to the power of the kit's typical view instead, which counts each register file at 5.8 to 5.9 mW and the top at 620 mW rather than 168 mW. At the top the project's own check therefore judges the 2.0 % share, and sign-off's figure is reported beside it. The top's M8 and M9 straps are 1.6 um wide and laid every 12.5 um a net to carry the ports' current.
+The bumps of each rail stand on a 40 um array, the VSS array offset by half a pitch in both directions from the VDD array, so that every edge of the die has bumps of both rails. Each pad is 16 um square and lands on every M9 strap of its rail that it covers. The top's M8 and M9 straps are 1.8 um wide, under the kit's width limit of 2 um, and laid every 6.25 um a net. Each port's M6 supply pins are crossed by M7 straps of their net every 2.7 um, so that a port's current reaches M7 close to where it leaves the port. The top routes no signal on M7 over a port.
+
+The drop is judged with each register file at the power given above, 1.2 mW or 0.9 mW, in place of its view's own figure. The sign-off command adds that figure to the power of the kit's typical view instead, which counts each register file at 5.8 to 5.9 mW and the top at 620 mW rather than 168 mW. The top's grid is designed to meet its 2.0 % share at the command's 620 mW, so that the command can judge it. The project's own check runs the same analysis at the specification's power, and with the command's power it gives the command's figures.
 
 Verification and sign-off
 -------------------------
