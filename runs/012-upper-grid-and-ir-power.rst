@@ -37,7 +37,7 @@ The top was built again from its floorplan. The layout is the same as the scratc
    limits after the ECO: 0 slew, 0 capacitance violation(s)
    cells: 71700 cells of 9578.7 um2, hold buffers 497.7 um2 (5.20 %), SLVT 10.23 % of cells
 
-The layout picture is ``images/wmb_top_route.png``.
+The layout picture is ``images/wmb_top_route_012.png``.
 
 Project checks
 --------------
