@@ -20,24 +20,24 @@ Levels and units
      - Planned cells (locked)
    * - ``wmb_port``
      - 8
-     - 17,210 each
-     - 22,586 each (run 011)
+     - 17,110 each
+     - 22,329 each (run 014)
      - 2 tag (``fakeregfile_32x46``), 8 merge and 1 byte-valid (``fakeregfile_64x64``)
      - 44,000
    * - ``wmb_top`` (own logic)
      - 1
-     - 40,104
-     - 71,700 (run 012)
+     - 39,275
+     - 70,851 (run 014)
      - 8 line buffer (``fakeregfile_64x64``)
      - 32,000
    * - whole block
      -
-     - 177,784
-     - 252,388
+     - 176,155
+     - 249,483
      - 96
      -
 
-Cells are counted as in section Cell counts, without macros, partitions, taps or fill. The requirements estimate about 22,000 placed cells a port and 16,000 at the top. The port comes within 3 % of its estimate. The top's own logic places at about four and a half times its estimate, so the measured counts above take the place of the estimate. The locked sign-off limits carry the planned counts, and sign-off's size check holds the synthesized cells, buffers and ties aside, to 1.5 times them (66,000 in the port and 48,000 at the top). The port passes it with 17,204 cells and the top with 40,099. No limit applies to the placed count.
+Cells are counted as in section Cell counts, without macros, partitions, taps or fill. The requirements estimate about 22,000 placed cells a port and 16,000 at the top. The port comes within 3 % of its estimate. The top's own logic places at about four and a half times its estimate, so the measured counts above take the place of the estimate. The locked sign-off limits carry the planned counts, and sign-off's size check holds the synthesized cells, buffers and ties aside, to 1.5 times them (66,000 in the port and 48,000 at the top). The port passed it with 17,204 cells and the top with 40,099 in runs 011 and 012. No limit applies to the placed count. The tables of section Cell counts come from the layouts of runs 011 and 012. The layouts of run 014 count 17,110 and 39,275 cells at synthesis and 22,329 and 70,851 placed, and ``make cell-counts`` writes their tables.
 
 Every macro is reached through the wrappers ``wmb_sram_64x64`` and ``wmb_sram_32x46``, which read synchronously (data valid in the cycle after the read edge) and return the old contents when a row is read and written at the same edge.
 

@@ -26,7 +26,7 @@ wmb_top,exceptions,19
 wmb_top,hold_slack_ns,0.010259
 wmb_top,max_delays_ns,13.826
 wmb_top,period_ns,1.176
-wmb_top,power_mw,620.345
+wmb_top,power_mw,620.399
 wmb_top,setup_slack_ns,0.075863
 wmb_top,synth_cells,40104
 wmb_top,timed_endpoints,50008
