@@ -157,5 +157,25 @@ Each run that decided something has a short record beside this page. The layout 
      - 0 router violations
      - not run
      - 3,083.0 to 4,050.2
+   * - 014
+     - wmb_port
+     - 4a92bb4
+     - GDS, whole sign-off run (pass)
+     - +58.0 (+59.8 at sign-off, flat +58.5)
+     - 0
+     - +9.0 at FF, both modes (+8.6 at sign-off)
+     - 0 router violations
+     - pass
+     - 3,565.3
+   * - 014
+     - wmb_top
+     - 95c6a2b
+     - GDS, sign-off's rebuilt, power and ir run alone
+     - +60.5 after the ECO (flat +60.5)
+     - 0
+     - +10.5 at FF, both modes (flat +9.0)
+     - 0 router violations
+     - not run
+     - 9,554.1
 
-All setup figures up to run 004 are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Runs 005 to 012 are timed on the built tree and extracted routes, in both modes at SS and FF. The top's cell area counts its own cells, not the ports or the macros. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
+All setup figures up to run 004 are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Runs 005 to 014 are timed on the built tree and extracted routes, in both modes at SS and FF. The top's cell area counts its own cells, not the ports or the macros. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
