@@ -37,7 +37,7 @@ Levels and units
      - 96
      -
 
-Cells are counted as in section Cell counts, without macros, partitions, taps or fill. The requirements estimate about 22,000 placed cells a port and 16,000 at the top. The port comes within 3 % of its estimate. The top's own logic places at about four and a half times its estimate, so the measured counts above take the place of the estimate. The locked sign-off limits carry the planned counts, and sign-off's size check holds the synthesized cells, buffers and ties aside, to 1.5 times them (66,000 in the port and 48,000 at the top). The port passed it with 17,204 cells and the top with 40,099 in runs 011 and 012. No limit applies to the placed count. The tables of section Cell counts come from the layouts of runs 011 and 012. The layouts of run 014 count 17,110 and 39,275 cells at synthesis and 22,329 and 70,851 placed, and ``make cell-counts`` writes their tables.
+Cells are counted as in section Cell counts, without macros, partitions, taps or fill. The requirements estimate about 22,000 placed cells a port and 16,000 at the top. The port comes within 3 % of its estimate. The top's own logic places at about four and a half times its estimate, so the measured counts above take the place of the estimate. The locked sign-off limits carry the planned counts, and sign-off's size check holds the synthesized cells, buffers and ties aside, to 1.5 times them (66,000 in the port and 48,000 at the top). The port passed it with 17,204 cells and the top with 40,099 in runs 011 and 012. No limit applies to the placed count. The tables of section Cell counts come from the layouts of run 014.
 
 Every macro is reached through the wrappers ``wmb_sram_64x64`` and ``wmb_sram_32x46``, which read synchronously (data valid in the cycle after the read edge) and return the old contents when a row is read and written at the same edge.
 
@@ -279,27 +279,27 @@ An entry adds about 180 cells at synthesis, its 124 flip-flops and its share of 
 Cell counts
 -----------
 
-A cell is a standard cell placed in the level's rows, ties included, as sign-off's placement check counts it. Macros, the port partitions at the top, taps, end caps, fill and decap are left out. The synthesis report also counts the macros and partitions (17,221 cells in the port and 40,120 at the top). You write every table of this section again from the layouts in the build folder with ``make cell-counts``, which puts them in ``build/wmb_port/cell_counts`` and ``build/wmb_top/cell_counts``.
+A cell is a standard cell placed in the level's rows, ties included, as sign-off's placement check counts it. Macros, the port partitions at the top, taps, end caps, fill and decap are left out. The synthesis report also counts the macros and partitions (17,121 cells in the port and 39,291 at the top in run 014). You write every table of this section again from the layouts in the build folder with ``make cell-counts``, which puts them in ``build/wmb_port/cell_counts`` and ``build/wmb_top/cell_counts``.
 
 .. list-table:: Instances of the routed levels
    :header-rows: 1
    :widths: 46 27 27
 
    * - Counted
-     - ``wmb_port`` (run 011)
-     - ``wmb_top`` (run 012)
+     - ``wmb_port`` (run 014)
+     - ``wmb_top`` (run 014)
    * - placed cells
-     - 22,586
-     - 71,700
+     - 22,329
+     - 70,851
    * - with taps and end caps
-     - 24,156
-     - 78,752
+     - 23,899
+     - 77,903
    * - with fill and decap (no decap is placed)
-     - 134,889
-     - 1,441,088
+     - 134,311
+     - 1,441,041
    * - with macros and partitions, every instance
-     - 134,900
-     - 1,441,104
+     - 134,322
+     - 1,441,057
 
 Top cells by unit
 ~~~~~~~~~~~~~~~~~
@@ -317,29 +317,29 @@ The flat netlist keeps the RTL name of every register but numbers the combinatio
      - Share
    * - tracker
      - ``wmb_tracker``
-     - 22,854
+     - 22,240
      - 7,120
-     - 57.0 %
+     - 56.6 %
    * - arbiter
      - ``wmb_arbiter``
-     - 4,516
+     - 4,520
      - 1,273
-     - 11.3 %
+     - 11.5 %
    * - glue logic
      - ``wmb_top``
-     - 3,975
+     - 3,840
      - 0
-     - 9.9 %
+     - 9.8 %
    * - host interface
      - ``wmb_host_if``
-     - 3,810
+     - 3,720
      - 936
      - 9.5 %
    * - line buffer
      - ``wmb_line_buffer``, ``wmb_sram_64x64``
-     - 3,403
+     - 3,414
      - 1,104
-     - 8.5 %
+     - 8.7 %
    * - registers
      - ``wmb_top_regs``
      - 668
@@ -347,7 +347,7 @@ The flat netlist keeps the RTL name of every register but numbers the combinatio
      - 1.7 %
    * - ring node
      - ``wmb_ring_node``
-     - 591
+     - 586
      - 181
      - 1.5 %
    * - clock and reset wrappers
@@ -357,18 +357,18 @@ The flat netlist keeps the RTL name of every register but numbers the combinatio
      - 0.7 %
    * - total
      -
-     - 40,104
+     - 39,275
      - 10,773
      - 100 %
 
-The tracker holds more than half of the top's cells: the tag and state of each of the 64 buffer lines, the 32 RdOwn entries, and the compares of every granted line and every snoop with all 64 tags. The glue logic is what synthesis left in the top's own module, and 1,954 of its cells are inverters.
+The tracker holds more than half of the top's cells: the tag and state of each of the 64 buffer lines, the 32 RdOwn entries, and the compares of every granted line and every snoop with all 64 tags. The glue logic is what synthesis left in the top's own module, and 1,815 of its cells are inverters.
 
 What the layout adds
 ~~~~~~~~~~~~~~~~~~~~
 
 Each stage's DEF is compared with the one before it. The flow keeps the names of the synthesized cells, and repair, the tree and the flow's own scripts name every cell that they add after its purpose, so each added cell is sorted by its name: hold buffers, clock tree buffers (the tree's own and the scheduled and balancing delays), and port buffers on the level's pins. Any other buffer or inverter is a repeater, and anything else is restructured logic or a tie cell. A resized cell, or a flip-flop swapped for its scan twin, keeps its name and changes no count.
 
-.. list-table:: Cells of ``wmb_top`` by layout stage (run 012)
+.. list-table:: Cells of ``wmb_top`` by layout stage (run 014)
    :header-rows: 1
    :widths: 16 11 9 9 10 9 9 9 9 9
 
@@ -383,7 +383,7 @@ Each stage's DEF is compared with the one before it. The flow keeps the names of
      - Port buffers
      - Resized or swapped
    * - ``1_floorplan``
-     - 40,104
+     - 39,275
      - 0
      - 0
      - 0
@@ -393,7 +393,7 @@ Each stage's DEF is compared with the one before it. The flow keeps the names of
      - 0
      - 0
    * - ``2_scan``
-     - 40,104
+     - 39,275
      - 0
      - 0
      - 0
@@ -403,47 +403,47 @@ Each stage's DEF is compared with the one before it. The flow keeps the names of
      - 0
      - 10,773
    * - ``3_global_place``
-     - 48,782
-     - 8,678
+     - 47,823
+     - 8,548
      - 0
-     - 8,678
-     - 0
-     - 0
+     - 8,548
      - 0
      - 0
-     - 33,762
+     - 0
+     - 0
+     - 32,910
    * - ``4_place``
-     - 50,548
-     - 2,504
-     - 738
-     - 1,867
-     - 575
-     - 62
+     - 47,742
+     - 2,324
+     - 2,405
+     - 2,035
+     - 232
+     - 57
      - 0
      - 0
-     - 10,348
+     - 7,327
    * - ``5_cts``
-     - 56,156
-     - 8,211
-     - 2,603
-     - 440
-     - 390
-     - 4,169
-     - 1,015
-     - 2,197
-     - 10,037
+     - 55,105
+     - 8,108
+     - 745
+     - 56
+     - 214
+     - 4,416
+     - 1,210
+     - 2,212
+     - 7,061
    * - ``6_global_route``
-     - 71,363
-     - 15,207
+     - 70,590
+     - 15,677
+     - 192
+     - 13,804
      - 0
-     - 13,647
-     - 0
-     - 1,560
+     - 1,873
      - 0
      - 0
-     - 11,051
+     - 10,407
    * - ``7_route``
-     - 71,363
+     - 70,590
      - 0
      - 0
      - 0
@@ -453,17 +453,17 @@ Each stage's DEF is compared with the one before it. The flow keeps the names of
      - 0
      - 0
    * - ``7_eco``
-     - 71,700
-     - 337
+     - 70,851
+     - 261
      - 0
      - 0
      - 0
-     - 318
+     - 246
      - 15
-     - 4
-     - 48
+     - 0
+     - 31
    * - ``8_final``
-     - 71,700
+     - 70,851
      - 0
      - 0
      - 0
@@ -473,9 +473,9 @@ Each stage's DEF is compared with the one before it. The flow keeps the names of
      - 0
      - 0
 
-The floorplan adds 7,052 taps and end caps and the last stage 1,362,336 fill cells, which are not counted. The scan stage swaps all 10,773 flip-flops for their scan twins, one for one. Global placement repairs slew, capacitance and fan-out on its own estimates as it goes, and placement repairs them again and restructures some logic. The tree stage adds the clock tree, buffers on the top's signal inputs and outputs (1,526 and 671) and the first hold repair. After global routing, the repair on the global routes adds 13,647 repeaters and the second hold repair 1,560 buffers. The ECO stage adds hold buffers, delay buffers on the ports' clock pins and the top's mux branch, and the buffers that setup repair had taken from four inputs.
+The floorplan adds 7,052 taps and end caps and the last stage 1,363,138 fill cells, which are not counted. The scan stage swaps all 10,773 flip-flops for their scan twins, one for one. Global placement repairs slew, capacitance and fan-out on its own estimates as it goes, and placement repairs them again and restructures some logic. The tree stage adds the clock tree, 2,212 buffers on the top's signal inputs and outputs and the first hold repair. After global routing, the repair on the global routes adds 13,804 repeaters and the second hold repair 1,873 buffers. The ECO stage adds hold buffers and delay buffers on the scheduled macros' and the ports' clock pins.
 
-.. list-table:: Placed cells of ``wmb_top`` by origin (run 012)
+.. list-table:: Placed cells of ``wmb_top`` by origin (run 014)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -483,30 +483,30 @@ The floorplan adds 7,052 taps and end caps and the last stage 1,362,336 fill cel
      - Cells
      - Share
    * - from synthesis
-     - 39,270
-     - 54.8 %
+     - 38,949
+     - 55.0 %
    * - repeaters
-     - 22,316
-     - 31.1 %
+     - 21,557
+     - 30.4 %
    * - logic and ties
-     - 774
-     - 1.1 %
+     - 325
+     - 0.5 %
    * - hold buffers
-     - 6,109
-     - 8.5 %
+     - 6,583
+     - 9.3 %
    * - clock tree
-     - 1,030
-     - 1.4 %
+     - 1,225
+     - 1.7 %
    * - port buffers
-     - 2,201
+     - 2,212
      - 3.1 %
    * - total
-     - 71,700
+     - 70,851
      - 100 %
 
 The buffers outside the clock tree are sorted by the nets that they serve. Each added buffer or inverter joins the nets on either side of it into one group, and the pins of the top and of its port partitions that the group reaches name the interface (for example ``line_data`` of a port). A group that reaches no such pin but a register file's pin counts as a register file's, and any other as the top's own logic.
 
-.. list-table:: Buffers of ``wmb_top`` outside the clock tree by the nets they serve (run 012)
+.. list-table:: Buffers of ``wmb_top`` outside the clock tree by the nets they serve (run 014)
    :header-rows: 1
    :widths: 22 10 10 10 10 10 10 10
 
@@ -519,81 +519,81 @@ The buffers outside the clock tree are sorted by the nets that they serve. Each 
      - Port buffers
      - Total
    * - line data
-     - 2,051
-     - 929
-     - 10
-     - 4,454
+     - 2,073
+     - 887
+     - 0
+     - 4,511
      - 0
      - 0
-     - 7,444
+     - 7,471
    * - line address, mask and handshake
-     - 468
-     - 203
-     - 1
-     - 966
+     - 472
+     - 188
+     - 0
+     - 982
      - 0
      - 0
-     - 1,638
+     - 1,642
    * - register ring
-     - 502
-     - 102
+     - 405
+     - 220
      - 0
-     - 885
-     - 354
-     - 105
-     - 1,948
+     - 971
+     - 277
+     - 104
+     - 1,977
    * - scan chains and scan enable
-     - 548
-     - 8
-     - 97
-     - 722
-     - 37
-     - 8
-     - 1,420
+     - 513
+     - 20
+     - 29
+     - 818
+     - 43
+     - 4
+     - 1,427
    * - host interface
-     - 79
-     - 31
-     - 16
-     - 251
-     - 2,747
-     - 1,072
-     - 4,196
+     - 36
+     - 28
+     - 0
+     - 357
+     - 3,016
+     - 1,088
+     - 4,525
    * - channel interface
      - 0
      - 0
      - 0
      - 0
-     - 29
+     - 33
      - 1,016
-     - 1,045
+     - 1,049
    * - register file pins
-     - 133
-     - 4
-     - 56
-     - 261
+     - 109
+     - 20
+     - 2
+     - 235
      - 0
      - 0
-     - 454
+     - 366
    * - logic of the top
-     - 2,665
-     - 506
-     - 260
-     - 6,108
-     - 2,942
+     - 2,227
+     - 501
+     - 23
+     - 5,930
+     - 3,214
      - 0
-     - 12,481
+     - 11,895
    * - total
-     - 6,446
-     - 1,783
-     - 440
-     - 13,647
-     - 6,109
-     - 2,201
-     - 30,626
+     - 5,835
+     - 1,864
+     - 54
+     - 13,804
+     - 6,583
+     - 2,212
+     - 30,352
 
-The repeaters are counted as they stand at the end, so those that a later stage took out again are missing from their stage's column. The line buses from the ports carry 9,082 repeaters, 7,444 of them on the 512 bits of line data. Synthesis merges the eight-way line selection into one tree at the east end of the spine (design review DR-30), so the western ports' buses run the length of the spine. Hold repair puts 2,747 buffers on the host interface's nets.
+The repeaters are counted as they stand at the end, so those that a later stage took out again are missing from their stage's column. The line buses from the ports carry 9,113 repeaters, 7,471 of them on the 512 bits of line data. Synthesis merges the eight-way line selection into one tree at the east end of the spine (design review DR-30), so the western ports' buses run the length of the spine. Hold repair puts 3,016 buffers on the host interface's nets.
 
-The routed port holds 5,376 cells more than its netlist's 17,210, among them 2,366 repeaters, 2,009 hold buffers, 868 port buffers and 241 clock tree buffers. ``make cell-counts`` writes the port's tables beside the top's.
+The routed port holds 5,219 cells more than its netlist's 17,110, among them 2,198 repeaters, 2,093 hold buffers, 868 port buffers and 255 clock tree buffers (run 014). ``make cell-counts`` writes the port's tables beside the top's.
 
 Clocks and modes
 ----------------
