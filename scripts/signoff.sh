@@ -4,6 +4,11 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+
+# Give the sign-off runs their own job count
+# The layouts repeat only at the thread count they were made with, while the
+# sign-off runs may take more cores once nothing else runs.
+jobs=${SIGNOFF_JOBS:-$threads}
 out=build/signoff-steps
 mkdir -p "$out"
 prefix=signoff
@@ -14,13 +19,13 @@ source scripts/steps.sh
 step build make handoff THREADS="$threads"
 
 # Sign off the port and run its own checks
-step port-signoff signoff run signoff/wmb_port.toml -j "$threads"
+step port-signoff signoff run signoff/wmb_port.toml -j "$jobs"
 step scan_shift_port make scan-shift-port THREADS="$threads"
 step xcheck_port make xcheck-port THREADS="$threads"
 step layout_checks_port make -k layout-checks-port THREADS="$threads"
 
 # Sign off the top and run its own checks
-step top-signoff signoff run signoff/wmb_top.toml -j "$threads"
+step top-signoff signoff run signoff/wmb_top.toml -j "$jobs"
 step scan_shift_top make scan-shift-top THREADS="$threads"
 step xcheck_top make xcheck-top THREADS="$threads"
 step clock_tree_top make clock-tree-top THREADS="$threads"
