@@ -195,7 +195,23 @@ Its IR drop is 0.553 % (3.87 mV) against 1.0 %, and its mutants 96.7 % and 95.0 
 
 VDD read 1.45 % (10.2 mV) and VSS 1.59 % (11.1 mV) at 620.4 mW, so sign-off's own check now passes at its own power, and the two tool items are removed from ``signoff/pending``.
 
-A whole run of the top on this layout was started with ``-j 14`` (commit 2fca8f1, the same layout) while this record was written, and had not ended when it was committed. Its checks up to ``slack`` and ``corners`` had passed, with the timing audits of both modes still running.
+``routing`` was run alone as well (``--only routing``, 645 s): ``PASS routing 6 of 6 items passed``, 1.408 mm of signal wire.
+
+A whole run of the top on this layout (commit 2fca8f1, the same layout, ``-j 14 --record``) passed every check that it finished, and was stopped at the end of the session with the timing audits of shift and functional mode still running, so ``clocks``, ``exceptions``, ``constrained`` and ``sdc`` have no verdict on this layout:
+
+.. code-block:: text
+
+   PASS  bench        24 of 24 items passed, 342 s
+   PASS  lvs          7 of 7 items passed, 490 s
+   PASS  gatesim      22 of 22 items passed, 780 s
+   PASS  mutants      2 of 2 items passed, 1144 s
+   PASS  drc          3 of 3 items passed, 1352 s
+           note: the deck ran on 303 of the die's 1512 windows; --seed draws others
+   PASS  power        13 of 13 items passed, 2088 s
+   PASS  slack        36 of 36 items passed, 2291 s
+   PASS  corners      11 of 11 items passed, 2291 s
+
+The other checks that ended (lock, rebuilt, size, structure, design, equiv, rtl, coverage, grid, placement, crossings, macros, parasitics and electrical) passed too. With 14 jobs the DRC deck took 22 minutes, against 62 at 8 in run 012. The shift-mode audit had covered about half of its endpoints after 50 minutes, more slowly than in run 012. Because the run did not end, it recorded no figures, and ``runs/signoff.csv`` holds the top's figures of run 012 except ``power_mw``.
 
 Project checks
 --------------
