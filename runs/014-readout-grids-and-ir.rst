@@ -145,7 +145,7 @@ The first top layout with the new grids routed with setup at -31.7 ps on the lin
 Layout
 ------
 
-Both levels were built with ``make handoff`` from synthesis. The port:
+Both levels were built with ``make handoff`` from synthesis. A fresh clone of commit ebf1e30 with an empty build folder gave the same DEF, GDS and SPEF of both levels, byte for byte, in 9 minutes. The port:
 
 .. code-block:: text
 
