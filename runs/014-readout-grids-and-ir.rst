@@ -197,7 +197,7 @@ VDD read 1.45 % (10.2 mV) and VSS 1.59 % (11.1 mV) at 620.4 mW, so sign-off's ow
 
 ``routing`` was run alone as well (``--only routing``, 645 s): ``PASS routing 6 of 6 items passed``, 1.408 mm of signal wire.
 
-A whole run of the top on this layout (commit 2fca8f1, the same layout, ``-j 14 --record``) passed every check that it finished, and was stopped at the end of the session with the timing audits of shift and functional mode still running, so ``clocks``, ``exceptions``, ``constrained`` and ``sdc`` have no verdict on this layout:
+A whole run of the top on this layout (commit 2fca8f1, the same layout, ``-j 14 --record``) passed every check that it finished, and was stopped at the end of the session. The timing audit of shift mode had ended and that of functional mode was still running, so ``clocks``, ``exceptions``, ``constrained``, ``sdc`` and its own ``routing`` have no verdict from it:
 
 .. code-block:: text
 
@@ -210,8 +210,9 @@ A whole run of the top on this layout (commit 2fca8f1, the same layout, ``-j 14 
    PASS  power        13 of 13 items passed, 2088 s
    PASS  slack        36 of 36 items passed, 2291 s
    PASS  corners      11 of 11 items passed, 2291 s
+   PASS  ir           2 of 2 items passed, 6839 s
 
-The other checks that ended (lock, rebuilt, size, structure, design, equiv, rtl, coverage, grid, placement, crossings, macros, parasitics and electrical) passed too. With 14 jobs the DRC deck took 22 minutes, against 62 at 8 in run 012. The shift-mode audit had covered about half of its endpoints after 50 minutes, more slowly than in run 012. Because the run did not end, it recorded no figures, and ``runs/signoff.csv`` holds the top's figures of run 012 except ``power_mw``.
+The other checks that ended (lock, rebuilt, size, structure, design, equiv, rtl, coverage, grid, placement, crossings, macros, parasitics and electrical) passed too. With 14 jobs the DRC deck took 22 minutes, against 62 at 8 in run 012. The shift-mode audit took about 80 minutes, as in run 012, and the functional one, started at 114 minutes, had covered about half of its endpoints after 10 minutes. Because the run did not end, it recorded no figures, and ``runs/signoff.csv`` holds the top's figures of run 012 except ``power_mw``.
 
 Project checks
 --------------
