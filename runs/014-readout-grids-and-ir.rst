@@ -195,7 +195,7 @@ Its IR drop is 0.553 % (3.87 mV) against 1.0 %, and its mutants 96.7 % and 95.0 
 
 VDD read 1.45 % (10.2 mV) and VSS 1.59 % (11.1 mV) at 620.4 mW, so sign-off's own check now passes at its own power, and the two tool items are removed from ``signoff/pending``.
 
-``routing`` was run alone as well (``--only routing``, 645 s): ``PASS routing 6 of 6 items passed``, 1.408 mm of signal wire.
+``routing`` was run alone as well (``--only routing``, 645 s): ``PASS routing 6 of 6 items passed``, 1.408 m of signal wire. ``drc`` was run alone with ``--seed 2``, which draws another 303 of the 1,512 windows, and passed in 17 minutes with 12 jobs. How many windows the two draws share was not counted.
 
 A whole run of the top on this layout (commit 2fca8f1, the same layout, ``-j 14 --record``) passed every check that it finished, and was stopped at the end of the session. The timing audit of shift mode had ended and that of functional mode was still running, so ``clocks``, ``exceptions``, ``constrained``, ``sdc`` and its own ``routing`` have no verdict from it:
 
