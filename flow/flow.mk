@@ -17,7 +17,7 @@ TOP_SETTINGS := flow/top/settings.tcl
 # The log keeps every line and the console gets the project's own progress lines.
 define layout_stage
 	@echo "layout: $(notdir $(2)) of $(notdir $(1)), log in $(1)/$(basename $(notdir $(2))).log"
-	@OUT_DIR=$(abspath $(1)) NETLIST=$(abspath $(1))/synth.v SDC=$(abspath $(3)) \
+	@OUT_DIR=$(abspath $(1)) NETLIST=$(abspath $(1))/synth.v SDC=$(abspath $(3)) PORT_VIEWS=$(abspath $(PORT_VIEWS)) \
 		STAGE_SCRIPT=$(abspath $(2)) $(PNR) flow/common/run_stage.tcl < /dev/null \
 		> $(1)/$(basename $(notdir $(2))).log 2>&1; status=$$?; \
 		grep -E '^(check|floorplan|scan|timing|worst|area|views|power|stage|tree|scheduled offsets|cells|limits|route|finish)' $(1)/$(basename $(notdir $(2))).log; \
@@ -116,31 +116,40 @@ PORT_CORNERS := SS TT FF
 VIEW_STAGE ?= 8_final
 
 $(PORT_DIR)/views.stamp: FORCE $(PORT_DIR)/$(VIEW_STAGE).odb
-	$(call content_stamp,$(PORT_DIR)/$(VIEW_STAGE).def $(PORT_SDC) flow/port/views.tcl)
+	$(call content_stamp,$(PORT_DIR)/$(VIEW_STAGE).def $(PORT_SDC) flow/port/views.tcl flow/common/tree_reports.tcl \
+		flow/port/scheduled_skew.csv scripts/view_tables.py)
 
-# Write one level's views, a session a corner: $(call write_views,FOLDER,SCRIPT,SDC)
+# Write one level's views, a session a corner, and join the corners' clock tables
+# $(call write_views,FOLDER,SCRIPT,SDC,LEVEL)
 define write_views
 	@for corner in $(PORT_CORNERS); do \
 		echo "layout: views of $(notdir $(1)) at $$corner"; \
-		CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) OUT_DIR=$(abspath $(1)) SDC=$(abspath $(3)) \
+		CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) OUT_DIR=$(abspath $(1)) SDC=$(abspath $(3)) PORT_VIEWS=$(abspath $(PORT_VIEWS)) \
 		STAGE_SCRIPT=$(abspath $(2)) $(PNR) flow/common/run_stage.tcl < /dev/null \
 		> $(1)/views_$$corner.log 2>&1 || { tail -15 $(1)/views_$$corner.log; exit 1; }; \
 		grep -E '^views' $(1)/views_$$corner.log; \
 	done
+	@python3 scripts/view_tables.py --level $(4) --dir $(1) --plan flow/$(subst wmb_,,$(4))/scheduled_skew.csv
 endef
 
 $(PORT_DIR)/wmb_port.lef: $(PORT_DIR)/views.stamp
-	$(call write_views,$(PORT_DIR),flow/port/views.tcl,$(PORT_SDC))
+	$(call write_views,$(PORT_DIR),flow/port/views.tcl,$(PORT_SDC),wmb_port)
 
 global-place-port: $(PORT_DIR)/3_global_place.odb
 place-port: $(PORT_DIR)/4_place.odb
 views-port: $(PORT_DIR)/wmb_port.lef
 
 # Top stages
+# The top reads the port through its views alone: the abstract, the timing views, the
+# register latency and, for the GDS merge, its layout. PORT_VIEWS and PORT_GDS may name a
+# hand-off folder in place of the port's build.
 TOP_SDC := constraints/wmb_top.func.sdc
-TOP_PORT_VIEWS := $(PORT_DIR)/wmb_port.lef $(foreach corner,$(PORT_CORNERS),$(PORT_DIR)/wmb_port_$(corner).lib)
+PORT_VIEWS ?= $(PORT_DIR)
+PORT_GDS ?= $(PORT_DIR)/8_final.gds
+TOP_PORT_VIEWS := $(PORT_VIEWS)/wmb_port.lef $(foreach corner,$(PORT_CORNERS),$(PORT_VIEWS)/wmb_port_$(corner).lib) \
+	$(PORT_VIEWS)/wmb_port.latency.csv
 
-$(TOP_DIR)/1_floorplan.stamp: FORCE $(TOP_DIR)/synth.v $(PORT_DIR)/wmb_port.lef
+$(TOP_DIR)/1_floorplan.stamp: FORCE $(TOP_DIR)/synth.v $(PORT_VIEWS)/wmb_port.lef
 	$(call content_stamp,$(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_PORT_VIEWS) flow/top/floorplan.tcl flow/top/power.tcl flow/top/port_views.tcl)
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.stamp
@@ -167,8 +176,7 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.stamp
 # Top clock tree, routing and fill
 TOP_SHIFT_SDC := constraints/wmb_top.shift.sdc
 TOP_TREE_COMMON := flow/common/kit_corners.tcl flow/common/tree_reports.tcl flow/common/clock_schedule.tcl \
-	flow/top/scheduled_skew.csv flow/top/port_views_corners.tcl $(TOP_SHIFT_SDC) $(TOP_PORT_VIEWS) \
-	$(PORT_DIR)/wmb_port_SS.latency
+	flow/top/scheduled_skew.csv flow/top/port_views_corners.tcl $(TOP_SHIFT_SDC) $(TOP_PORT_VIEWS)
 
 $(TOP_DIR)/5_cts.stamp: FORCE $(TOP_DIR)/4_place.odb
 	$(call content_stamp,$(TOP_DIR)/4_place.def $(TOP_SDC) $(TOP_SETTINGS) $(FLOW_COMMON) $(TOP_TREE_COMMON) tools/tools.mk flow/top/cts.tcl)
@@ -205,11 +213,11 @@ $(TOP_DIR)/7_route.odb $(TOP_DIR)/8_final.odb: export FLOW_LEVEL = top
 $(TOP_DIR)/8_final.odb: export ROUTED_STAGE = 7_eco
 
 # Merge the cells' and the port's layouts into the top's GDS
-TOP_GDS_LEFS = $(PORT_GDS_LEFS) $(abspath $(PORT_DIR))/wmb_port.lef
-TOP_GDS_CELLS = $(PORT_GDS_CELLS) $(abspath $(PORT_DIR))/8_final.gds
+TOP_GDS_LEFS = $(PORT_GDS_LEFS) $(abspath $(PORT_VIEWS))/wmb_port.lef
+TOP_GDS_CELLS = $(PORT_GDS_CELLS) $(abspath $(PORT_GDS))
 
-$(TOP_DIR)/8_final.gds.stamp: FORCE $(TOP_DIR)/8_final.odb $(PORT_DIR)/8_final.gds
-	$(call content_stamp,$(TOP_DIR)/8_final.def $(PORT_DIR)/8_final.gds flow/common/merge_gds.py)
+$(TOP_DIR)/8_final.gds.stamp: FORCE $(TOP_DIR)/8_final.odb $(PORT_GDS)
+	$(call content_stamp,$(TOP_DIR)/8_final.def $(PORT_GDS) flow/common/merge_gds.py)
 
 $(TOP_DIR)/8_final.gds: $(TOP_DIR)/8_final.gds.stamp
 	@echo "layout: GDS merge of wmb_top, log in $(TOP_DIR)/gds.log"

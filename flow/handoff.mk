@@ -2,33 +2,51 @@
 
 HANDOFF := $(BUILD)/handoff
 
-.PHONY: handoff views-top
+.PHONY: handoff views-top top-from-views
 
 # Top views for the chip
 $(TOP_DIR)/views.stamp: FORCE $(TOP_DIR)/8_final.odb
-	$(call content_stamp,$(TOP_DIR)/8_final.def $(TOP_SDC) $(TOP_PORT_VIEWS) flow/top/views.tcl)
+	$(call content_stamp,$(TOP_DIR)/8_final.def $(TOP_SDC) $(TOP_PORT_VIEWS) flow/top/views.tcl flow/top/port_views.tcl \
+		flow/common/tree_reports.tcl flow/common/clock_schedule.tcl flow/top/scheduled_skew.csv scripts/view_tables.py)
 
 $(TOP_DIR)/wmb_top.lef: $(TOP_DIR)/views.stamp
-	$(call write_views,$(TOP_DIR),flow/top/views.tcl,$(TOP_SDC))
+	$(call write_views,$(TOP_DIR),flow/top/views.tcl,$(TOP_SDC),wmb_top)
 
 views-top: $(TOP_DIR)/wmb_top.lef
 
-# Gather each level's views
-# The scheduled-skew lists carry the offsets that the routed stage measured.
-# $(call gather_views,LEVEL,FOLDER,SCHEDULE,ROUTED_STAGE,ROUTED_LOG)
+# Gather one level's views: $(call gather_views,LEVEL,FOLDER,ROUTED_STAGE)
+# The kit has one extraction rule set, so each corner's SPEF is the same extraction.
 define gather_views
-	@cp $(2)/8_final.gds $(HANDOFF)/$(1).gds
-	@cp $(2)/$(1).lef $(HANDOFF)/$(1).lef
-	@for corner in $(PORT_CORNERS); do cp $(2)/$(1)_$$corner.lib $(HANDOFF)/$(1)_$$corner.lib; done
-	@cp $(2)/8_final.v $(HANDOFF)/$(1).v
-	@cp $(2)/$(4).spef $(HANDOFF)/$(1).spef
-	@cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/
-	@python3 scripts/routed_schedule.py --plan $(3) --route-log $(2)/$(5).log --out $(HANDOFF)/$(1).scheduled_skew.csv
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	@cp $(2)/8_final.gds $(HANDOFF)/$(1)/$(1).gds
+	@cp $(2)/8_final.v $(HANDOFF)/$(1)/$(1).v
+	@cp $(2)/$(1).lef $(2)/$(1).latency.csv $(2)/$(1).scheduled_skew.csv $(2)/$(1).supply_pins.csv $(HANDOFF)/$(1)/
+	@for corner in $(PORT_CORNERS); do \
+		cp $(2)/$(1)_$$corner.lib $(HANDOFF)/$(1)/$(1)_$$corner.lib; \
+		cp $(2)/$(3).spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
+	done
+	@cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
 endef
 
 handoff: $(PORT_DIR)/8_final.gds $(PORT_DIR)/wmb_port.lef $(TOP_DIR)/8_final.gds $(TOP_DIR)/wmb_top.lef
-	@mkdir -p $(HANDOFF)
-	$(call gather_views,wmb_port,$(PORT_DIR),flow/port/scheduled_skew.csv,7_route,route)
-	$(call gather_views,wmb_top,$(TOP_DIR),flow/top/scheduled_skew.csv,7_eco,eco)
+	$(call gather_views,wmb_port,$(PORT_DIR),7_route)
+	$(call gather_views,wmb_top,$(TOP_DIR),7_eco)
+	@cp $(TOP_DIR)/power_bumps.csv $(HANDOFF)/wmb_top/wmb_top.bumps.csv
 	@echo "handoff: views of both levels in $(HANDOFF)"
-	@ls $(HANDOFF)
+	@ls $(HANDOFF)/wmb_port $(HANDOFF)/wmb_top
+
+# Build the top from the port's hand-off views alone
+# The top is laid out again in a folder with no port build beside it, reading the port
+# only from the hand-off folder, and its layout, extraction and views must equal the
+# top's own build byte for byte.
+VIEWS_TOP_DIR := $(BUILD)/from_views/wmb_top
+
+top-from-views: handoff
+	@$(MAKE) --no-print-directory TOP_DIR=$(VIEWS_TOP_DIR) PORT_VIEWS=$(HANDOFF)/wmb_port \
+		PORT_GDS=$(HANDOFF)/wmb_port/wmb_port.gds $(VIEWS_TOP_DIR)/8_final.gds $(VIEWS_TOP_DIR)/wmb_top.lef
+	@test ! -e $(dir $(VIEWS_TOP_DIR))wmb_port || { echo "from views: FAIL, a port build stands beside the top"; exit 1; }
+	@status=0; for file in synth.v 8_final.def 7_eco.spef 8_final.gds wmb_top.lef wmb_top.latency.csv \
+		wmb_top.scheduled_skew.csv $(foreach corner,$(PORT_CORNERS),wmb_top_$(corner).lib); do \
+		if cmp -s $(TOP_DIR)/$$file $(VIEWS_TOP_DIR)/$$file; then echo "from views: $$file equal"; \
+		else echo "from views: FAIL, $$file differs"; status=1; fi; \
+	done; exit $$status

@@ -61,13 +61,20 @@ proc hang_scheduled_macros {rows mux_name register_delay_buffer macro_clock_buff
 }
 
 # Read a port's register latency at one corner
-proc read_port_latency {path} {
+# The list gives each clock's mean register latency from the port's pin, a
+# column a corner.
+proc read_port_latency {path corner} {
   set latency_file [open $path]
+  set header [split [string trim [gets $latency_file]] ,]
+  set column [lsearch -exact $header latency_[string tolower $corner]_ps]
+  if {[lindex $header 0] ne "clock" || $column < 0} { error "no $corner column in $path" }
   set latency {}
-  foreach line [split [read $latency_file] \n] {
+  while {[gets $latency_file line] >= 0} {
     if {[string trim $line] eq ""} { continue }
-    if {![regexp {^(\S+) ([-0-9.]+)$} $line -> clock_name value]} { error "unreadable line in $path: $line" }
-    dict set latency $clock_name $value
+    set fields [split $line ,]
+    set value [lindex $fields $column]
+    if {[llength $fields] != [llength $header] || ![string is double -strict $value]} { error "unreadable line in $path: $line" }
+    dict set latency [lindex $fields 0] $value
   }
   close $latency_file
   return $latency

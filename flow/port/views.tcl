@@ -8,6 +8,7 @@ set_thread_count $::env(THREADS)
 # routed port gives the hand-off views. A placed port serves for an early
 # look at the top's constraints, with estimated wires.
 source $flow_dir/common/kit_timing.tcl
+source $flow_dir/common/tree_reports.tcl
 set stage $::env(VIEW_STAGE)
 read_db $::env(OUT_DIR)/$stage.odb
 if {$stage eq "8_final"} {
@@ -57,10 +58,27 @@ foreach clock_name {core_clk ch_clk ring_clk scan_clk} select {0 0 0 1} {
   }
   if {[llength $arrivals] == 0} { error "no register arrivals of $clock_name" }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts $latency_file [format "%s %.1f" $clock_name $mean]
+  puts $latency_file [format "%s port %.1f" $clock_name $mean]
   puts [format "views: %s register latency %.1f ps at %s over %d registers" $clock_name $mean $corner [llength $arrivals]]
+  if {$clock_name eq "core_clk"} { set core_mean $mean }
 }
 close $latency_file
+
+# Write the routed offset of each scheduled pin
+# The offset counts ahead of the core_clk register mean, as the plan does.
+set_case_analysis 0 [get_ports scan_mode]
+set schedule_file [open $::env(OUT_DIR)/wmb_port_$corner.schedule w]
+foreach row [read_scheduled_pins $flow_dir/port/scheduled_skew.csv] {
+  set pin_name [lindex $row 0]/[lindex $row 1]
+  with_output_to_variable text [list report_arrival -digits 3 [get_pins $pin_name]]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising core_clk arrival at $pin_name"
+  }
+  puts $schedule_file [format "%s %.1f" $pin_name [expr {$core_mean - ($early + $late) / 2.0}]]
+}
+close $schedule_file
+puts "views: scheduled offsets at $corner in $::env(OUT_DIR)/wmb_port_$corner.schedule"
+
 unset_case_analysis [get_ports scan_mode]
 
 # Write the timing view

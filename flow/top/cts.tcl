@@ -119,7 +119,7 @@ detailed_placement
 # The ports' clock pins hang on the root nets ahead of the top's clock muxes,
 # so they are delayed until their registers meet the top's. Each port's own
 # register latency comes with its views.
-set port_latency [read_port_latency $::env(OUT_DIR)/../wmb_port/wmb_port_SS.latency]
+set port_latency [read_port_latency $::env(PORT_VIEWS)/wmb_port.latency.csv SS]
 balance_port_clocks core_clk func_SS [lmap port $ports { string cat $port /core_clk }] \
   u_core_clock_mux.u_select/A1 [dict get $port_latency core_clk] $clock_delay_buffer $balance_tolerance
 balance_port_clocks ring_clk func_SS [lmap port $ports { string cat $port /ring_clk }] \

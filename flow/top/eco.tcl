@@ -80,7 +80,7 @@ set ports {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "wmb_port"} { lappend ports [$inst getName] }
 }
-set port_latency [read_port_latency $::env(OUT_DIR)/../wmb_port/wmb_port_SS.latency]
+set port_latency [read_port_latency $::env(PORT_VIEWS)/wmb_port.latency.csv SS]
 set mux_branch [[[[$block findInst u_core_clock_mux.u_select] findITerm B1] getNet] getFirstOutput]
 settle_port_clocks scan_clk shift_SS [lmap port [lsort -dictionary $ports] { string cat $port /scan_clk }] \
   [[$mux_branch getInst] getName]/A [dict get $port_latency scan_clk] $clock_delay_buffer

@@ -57,6 +57,8 @@ set half_pad [expr {$bump_pad / 2.0}]
 set sources_file [open $::env(OUT_DIR)/power_sources.toml w]
 puts $sources_file "# Bump feed points of the top's grid, written by flow/top/power.tcl from the floorplan"
 puts $sources_file "\[power\]"
+set bumps_file [open $::env(OUT_DIR)/power_bumps.csv w]
+puts $bumps_file "net,x_um,y_um,pad_um,feed_points"
 foreach net_name {VDD VSS} offset {0.5 1.0} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -83,10 +85,14 @@ foreach net_name {VDD VSS} offset {0.5 1.0} {
           incr fed
         }
       }
-      if {$fed > 0} { incr bumps }
+      if {$fed > 0} {
+        puts $bumps_file [format "%s,%.3f,%.3f,%.3f,%d" $net_name $x $y $bump_pad $fed]
+        incr bumps
+      }
     }
   }
   puts $sources_file "sources.$net_name = \[[join $points {, }]\]"
   puts "power: $bumps $net_name bumps, [llength $points] feed points on [llength $straps] M9 straps"
 }
 close $sources_file
+close $bumps_file
