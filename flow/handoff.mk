@@ -2,7 +2,7 @@
 
 HANDOFF := $(BUILD)/handoff
 
-.PHONY: handoff views-top top-from-views
+.PHONY: handoff views views-top top-from-views
 
 # Top views for the chip
 $(TOP_DIR)/views.stamp: FORCE $(TOP_DIR)/8_final.odb
@@ -34,6 +34,15 @@ handoff: $(PORT_DIR)/8_final.gds $(PORT_DIR)/wmb_port.lef $(TOP_DIR)/8_final.gds
 	@cp $(TOP_DIR)/power_bumps.csv $(HANDOFF)/wmb_top/wmb_top.bumps.csv
 	@echo "handoff: views of both levels in $(HANDOFF)"
 	@ls $(HANDOFF)/wmb_port $(HANDOFF)/wmb_top
+
+# Refresh the committed views
+# views/ holds the small text views, which sign-off compares with each new build.
+views: handoff
+	@for level in wmb_port wmb_top; do \
+		mkdir -p views/$$level; \
+		cp $(HANDOFF)/$$level/$$level.lef $(HANDOFF)/$$level/*.csv views/$$level/; \
+	done
+	@echo "views: committed views refreshed from $(HANDOFF)"
 
 # Build the top from the port's hand-off views alone
 # The top is laid out again in a folder with no port build beside it, reading the port

@@ -99,6 +99,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flip-flops are swapped for scan flip-flops and stitched into four chains in layout, so the RTL leaves scan_in unread and scan_out low"
 
+# Generated views
+[[rebuilt]]
+committed = "views/wmb_port/*.csv"
+built = "build/handoff/wmb_port/*.csv"
+
+[[rebuilt]]
+committed = "views/wmb_port/wmb_port.lef"
+built = "build/handoff/wmb_port/wmb_port.lef"
+
 [files]
 synth = "build/wmb_port/synth.v"
 def = "build/wmb_port/8_final.def"

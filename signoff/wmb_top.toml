@@ -62,6 +62,14 @@ gds = "build/wmb_top/8_final.gds"
 
 # Generated views
 [[rebuilt]]
+committed = "views/wmb_top/*.csv"
+built = "build/handoff/wmb_top/*.csv"
+
+[[rebuilt]]
+committed = "views/wmb_top/wmb_top.lef"
+built = "build/handoff/wmb_top/wmb_top.lef"
+
+[[rebuilt]]
 committed = "signoff/wmb_top.power.toml"
 built = "build/wmb_top/power_sources.toml"
 
