@@ -1,34 +1,44 @@
 Integration
 ===========
 
-You integrate Citadelle-WMB as one hard block, ``wmb_top``, of about 400 by 330 um. It contains eight copies of the port partition ``wmb_port``, one per flash channel, and the top's own logic at the east end of a central spine. The CXL.cache controller abuts the block's east edge. The channel controllers connect at the north and south edges, each above or below its own port, and the register ring and the scan ports are on the west edge. The pins, messages and registers are defined in the Interface chapter. This chapter lists what the surrounding chip must provide.
+You integrate Citadelle-WMB as one hard block, ``wmb_top``, of 411.696 by 354.240 um (run 014). It contains eight copies of the port partition ``wmb_port``, one per flash channel, and the top's own logic at the east end of a central spine. The CXL.cache controller abuts the block's east edge. The channel controllers connect at the north and south edges, each above or below its own port, and the register ring and the scan ports are on the west edge. The pins, messages and registers are defined in the Interface chapter. This chapter gives what the surrounding chip must provide, the block's own limits and the views that you receive.
 
 Placement and pins
 ------------------
 
 The ports stand in two rows of four facing the spine. Ports 0 to 3 form the north row, west to east, and are mirrored about the x axis so that their channel edge faces north. Ports 4 to 7 form the south row, west to east, as drawn. The pins of channel ``N`` sit on the die edge directly over port ``N``, so you should place each channel controller opposite its port.
 
-.. list-table::
+.. list-table:: Pins by edge (run 014)
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 12 40 10 12 26
 
    * - Edge
      - Pins
+     - Count
+     - Layers
      - Neighbour
    * - east
      - ``d2h_*``, ``h2d_*``, ``core_clk``, ``core_rst_n``
+     - 1,202
+     - M4, M6
      - CXL.cache controller, clock generator
    * - north
      - ``ch0_*`` to ``ch3_*``, west to east
+     - 512
+     - M5
      - channel controllers 0 to 3
    * - south
      - ``ch4_*`` to ``ch7_*``, west to east
+     - 512
+     - M5
      - channel controllers 4 to 7
    * - west
-     - ``ring_*``, ``scan_*``
+     - ``ring_*`` (with ``ring_clk`` and ``ring_rst_n``), ``scan_*``
+     - 181
+     - M4, M6
      - ring master, scan controller
 
-The block routes its signals on M1 to M7. M8 and M9 over the block carry its own power grid and must not be used for chip signals.
+The block routes its signals up to M7, and the ports up to M6. M8 and M9 over the block carry its own power grid and must not be used for chip signals.
 
 CXL.cache controller
 --------------------
@@ -59,27 +69,96 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 60
+   :widths: 17 27 14 12 12 18
 
    * - Clock
-     - Frequency
-     - Source and use
+     - Source
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Clocks
    * - ``core_clk``
-     - 850 MHz
-     - chip clock generator, ports and top
+     - chip clock generator, east edge
+     - 1,176 ps (850 MHz)
+     - 35 ps
+     - 8 ps
+     - ports and top
    * - ``ch0_clk`` to ``ch7_clk``
-     - 400 MHz
-     - forwarded by each channel controller, write side of its FIFO
+     - each channel controller, forwarded with its data
+     - 2,500 ps (400 MHz)
+     - 75 ps
+     - 8 ps
+     - write side of its port's FIFO
    * - ``ring_clk``
-     - 100 MHz
-     - chip, register ring
+     - chip, west edge
+     - 10,000 ps (100 MHz)
+     - 300 ps
+     - 8 ps
+     - register ring
    * - ``scan_clk``
-     - 100 MHz
-     - tester, shift mode only
+     - tester, west edge
+     - 10,000 ps (100 MHz)
+     - 300 ps
+     - 8 ps
+     - every flip-flop, in shift mode only
 
-All functional clocks are asynchronous to each other, and every crossing inside the block is synchronized. Every clock must run while any reset is low, because each reset is applied synchronously and its handshakes cross between domains. This holds for the channel clocks too, so a channel controller must keep forwarding its clock while it is held in reset.
+The constraints of both modes add 5 % of on-chip variation to cells and nets, and 10 % to the register files. All functional clocks are asynchronous to each other, and every crossing inside the block is synchronized. Every clock must run while any reset is low, because each reset is applied synchronously and its handshakes cross between domains. This holds for the channel clocks too, so a channel controller must keep forwarding its clock while it is held in reset.
 
-The host budget counts from the mean ``core_clk`` arrival at the block's registers. You must balance the controller's own ``core_clk`` registers to that mean arrival. The block's Liberty arcs count from its ``core_clk`` pin and include it at each corner. The block's insertion delay from its ``core_clk`` pin is at most 600 ps.
+Latency
+~~~~~~~
+
+The latency at the block's pins runs from each clock pin through the top's tree and the port's own tree to the registers. The project's clock check measured it over every register of the hierarchy at SS and FF. No TT figure of the whole block was recorded. The Liberty views carry the latency of their own corner in their arcs.
+
+.. list-table:: Clock latency from the pins of ``wmb_top`` to the registers (run 014)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock
+     - SS
+     - FF
+   * - ``core_clk``
+     - 467.4 to 524.9 ps
+     - 268.1 to 297.2 ps
+   * - each ``chN_clk``
+     - 194.5 to 201.1 ps
+     - 116.0 to 123.4 ps
+   * - ``ring_clk``
+     - 398.7 to 422.0 ps
+     - 234.2 to 252.7 ps
+   * - ``scan_clk``, shift mode
+     - 473.6 to 543.0 ps
+     - 280.9 to 327.1 ps
+
+The limits are 600 ps of insertion from a pin of the top and 100 ps of skew across the hierarchy outside the scheduled pins. The worst figures are 543.0 ps and 69.4 ps, both on ``scan_clk`` at SS (run 014).
+
+A port's registers are clocked at the arrival at its clock pin plus the port's own latency below. The top balances its registers against the ports' with the SS figures.
+
+.. list-table:: Mean register latency from the clock pins of ``wmb_port`` (run 014)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 228.6 ps
+     - 164.2 ps
+     - 129.5 ps
+   * - ``ch_clk``
+     - 173.0 ps
+     - 129.3 ps
+     - 105.0 ps
+   * - ``ring_clk``
+     - 232.8 ps
+     - 170.6 ps
+     - 134.7 ps
+   * - ``scan_clk``
+     - 233.8 ps
+     - 169.4 ps
+     - 134.6 ps
+
+The host budget counts from the mean ``core_clk`` arrival at the block's registers. You must balance the controller's own ``core_clk`` registers to that mean arrival. The block's Liberty arcs count from its ``core_clk`` pin and include the latency at each corner.
 
 Resets
 ------
