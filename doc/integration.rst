@@ -163,34 +163,80 @@ The host budget counts from the mean ``core_clk`` arrival at the block's registe
 Resets
 ------
 
-``core_rst_n``, ``ch0_rst_n`` to ``ch7_rst_n`` and ``ring_rst_n`` are active low and asynchronous to every clock. Each is synchronized inside the block, so you can drive it from any domain or from a pad. Each must stay low for at least its minimum length, and the resets may overlap in any way. The lengths and what each reset clears are given in the Interface chapter, section Resets.
+``core_rst_n``, ``ch0_rst_n`` to ``ch7_rst_n`` and ``ring_rst_n`` are active low and asynchronous to every clock. Each is synchronized by two flip-flops of its own clock inside the block and then applied synchronously, so you can drive it from any domain or from a pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 38 36
+
+   * - Reset
+     - Minimum low
+     - What it clears
+     - After release
+   * - ``core_rst_n``
+     - 100 ns
+     - every port's core logic and FIFO read side, the top's logic, credits, buffer lines and open ring accesses. It is also the reset of the CXL.cache link
+     - the block returns its H2D credits one per cycle from the fourth ``core_clk`` edge after ``core_rst_n`` is sampled high, and no ``chN_ready`` rises before that edge
+   * - ``chN_rst_n``
+     - 100 ns
+     - channel ``N``'s ingress FIFO and the beats in it. Lines already merged stay where they are
+     - ``chN_ready`` rises once both sides of the FIFO are out of reset and each has seen the other leave it
+   * - ``ring_rst_n``
+     - 60 ns
+     - every ring node's flit register and open access. Registers keep their values
+     - every node handles flits from ``ring_clk`` edge ``k + 3``, where edge ``k`` samples ``ring_rst_n`` high
+
+No order is required between the resets. They may be applied and released in any order and may overlap in any way, and a reset may start in any cycle of a transfer between clocks. The minimum of 100 ns is 40 ``chN_clk`` cycles and 10 ``ring_clk`` cycles, which covers the FIFO's reset handshake in both directions and lets the ring nodes see a core reset. Every clock must run throughout.
+
+While ``core_rst_n`` is low, ``d2h_*_valid`` and ``h2d_*_credit`` are low from the fourth ``core_clk`` edge after it falls, every ``chN_ready`` from the sixth ``chN_clk`` edge, and the ring nodes answer their requests with retry flits from the sixth ``ring_clk`` edge. A ring access that is open when a core reset starts ends with an error flit. The other bounds are given in the Interface chapter, section Resets.
 
 A core reset is also a link reset. You must tie the controller's link reset to ``core_rst_n`` or to the same source, so that neither side comes out of reset with the other's credits.
+
+The four-state start check releases ``ring_rst_n`` at 60 ns and ``core_rst_n`` and every channel reset at 100 ns, with every clock running, and finds no unknown control output of either level's RTL in the 2,000 core cycles that follow (run 014).
 
 Timing at the boundary
 ----------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 22 50
+   :widths: 34 10 24 32
 
-   * - Interface
-     - Outside budget
+   * - Pins
+     - Mode
+     - Outside budget, in and out
      - Counted from
    * - host, ``d2h_*`` and ``h2d_*``
-     - 470 ps in and out
+     - func
+     - 470 ps
      - mean ``core_clk`` arrival at the block's registers
-   * - channel, ``chN_*``
-     - 1.25 ns in and out
+   * - channel, ``chN_valid``, ``chN_data``, ``chN_be``, ``chN_addr``, ``chN_offset`` and ``chN_ready``
+     - func
+     - 1,250 ps
      - the edge of ``chN_clk`` at the pin
-   * - ring, ``ring_*``
-     - 5 ns in and out
-     - mean ``ring_clk`` arrival
-   * - scan, in shift mode
-     - 5 ns in and out
-     - ``scan_clk``
+   * - ``chN_rst_n``
+     - func
+     - 1,250 ps in, within 2,500 ps in all to the port's synchronizer
+     - the edge of ``chN_clk`` at the pin
+   * - ``core_rst_n``, ``ring_rst_n``
+     - func
+     - none. The block takes up to 1,176 ps and 10,000 ps from the pin to its synchronizers
+     - the pin, without clock latency
+   * - ring, ``ring_in_*`` and ``ring_out_*``
+     - func
+     - 5,000 ps
+     - mean ``ring_clk`` arrival at the block's registers
+   * - ``scan_out[35:32]``
+     - func
+     - 588 ps
+     - mean ``core_clk`` arrival at the block's registers
+   * - every input and output
+     - shift
+     - 5,000 ps
+     - mean ``scan_clk`` arrival at the block's registers
 
-Every output of the block is driven from a flip-flop, except ``scan_out``, whose chains 0 to 31 leave through an AND gate with ``scan_en`` and are low outside shift. In functional mode ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` must be held at 0. In shift mode ``core_clk``, ``ring_clk`` and every ``chN_clk`` must be held at 0. The block's timing views carry the arcs of both modes, and its constraints tie the other mode's clocks and scan pins low in each mode, so a toggling pin there is not timed.
+Every minimum delay is 0 ps, and the resets have no hold check, because each goes straight into a two-flop synchronizer. The budgets assume a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on every output. The timing views are written without the driving cell, so your own drivers and loads apply.
+
+Every output of the block is driven from a flip-flop, except ``scan_out``, whose chains 0 to 31 leave through an AND gate with ``scan_en`` and are low outside shift. The block's timing views carry the arcs of both modes, and its constraints tie the other mode's clocks and scan pins low in each mode (see Scan), so a toggling pin there is not timed.
 
 Power
 -----
