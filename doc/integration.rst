@@ -43,14 +43,36 @@ The block routes its signals up to M7, and the ports up to M6. M8 and M9 over th
 CXL.cache controller
 --------------------
 
-The host port is the transaction interface of the controller, not the link itself. The block relies on the controller for the following:
+The host port is the transaction interface of the controller, not the link itself. The block relies on the controller for the following.
 
-- The controller must take a write's request and its data in the same cycle into its own write-data buffer, and answer the host's write pull from that buffer. The D2H data credits count the free entries of that buffer.
-- It must advertise at least two D2H data credits. The block issues a write only while it holds at least two, so that one is always left for snoop data.
-- When ``d2h_rsp_void`` is asserted with a CQID, it must keep that write's data from reaching memory. If the data has already been pulled, it ignores the void.
-- It must report the completion of every write with ``GO_WritePull`` or ``GO_WritePull_Drop``. The block keeps the line, and answers snoops to its address, until then.
-- It must reset its side of the link whenever ``core_rst_n`` is low, discard the messages in flight, and advertise its credits afresh after the reset. The block leaves reset with no credit, no buffer line and no snoop outstanding.
-- It may reorder its answers to different requests and send a snoop at any time. It must not hold back a snoop's answer behind a D2H request, because the block answers snoops without waiting for one.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Subject
+     - What the controller must do
+   * - write data
+     - take a write's request and its data in the same cycle into its own write-data buffer, and answer the host's write pull from that buffer. The D2H data credits count the free entries of that buffer
+   * - D2H credits
+     - advertise at least two D2H data credits. The block issues a write only while it holds at least two, so that one is always left for snoop data (design review DR-19)
+   * - snoop data
+     - free the credit of snoop data without waiting for any write pull
+   * - write completion
+     - report the completion of every write with ``GO_WritePull`` or ``GO_WritePull_Drop``, within 64 core cycles of its issue for the full rate (below). The block keeps the line, and answers snoops to its address, until then
+   * - void
+     - keep a write's data from reaching memory once ``d2h_rsp_void`` is asserted with its CQID, from the cycle of the snoop response. If the data has already been pulled, it ignores the void
+   * - order
+     - deliver every H2D response and H2D data before any snoop that the host sent after it, and never let a snoop overtake a ``GO`` sent earlier (design review DR-22). It may reorder its answers to different requests and send a snoop at any time otherwise
+   * - snoop answers
+     - never hold back a snoop's answer behind a D2H request, because the block answers snoops without waiting for one, and take no snoop answer as a reason to send a ``RdOwn``'s data early
+   * - ``GO_Err``
+     - send no H2D data with or before ``GO_Err``
+   * - reset
+     - reset its side of the link whenever ``core_rst_n`` is low, discard the messages in flight, and advertise its credits afresh after the reset. The block leaves reset with no credit, no buffer line and no snoop outstanding
+
+The block returns its own H2D credits one per cycle from the fourth ``core_clk`` edge after ``core_rst_n`` is sampled high. It returns 4 snoop credits, 4 response credits and 2 data credits, and later a credit for each slot that it frees, at most one per cycle on each channel.
+
+Every buffer line is held from its grant until its write completes, so the sustained write rate is at most 64 lines per completion time (Interface chapter, section Buffer lines). One line per core cycle (54.4 GB/s) needs the controller to complete every write within 64 core cycles (75 ns) of its issue. With a longer completion time the rate falls in proportion. The top bench gives 54.40 GB/s for every seed from 1 to 12 with a controller that meets this (run 014). Design review DR-25 records the limit and makes no change in this release. If your host completes writes more slowly, the change to make is a table of pending writes without their data, from which the controller forwards a pending write's data.
 
 Credits, opcodes and the outcome of every meeting of two requests on one address are given in the Interface chapter, sections Host messages and Ordering on one address or resource.
 
@@ -62,7 +84,7 @@ Each channel controller forwards its own 400 MHz clock on ``chN_clk`` together w
 Register ring
 -------------
 
-The ring master drives ``ring_in_*`` and reads ``ring_out_*`` on ``ring_clk``. The ring has no flow control. The master must send a request again when it comes back as a retry flit, and treat an error flit as an access that may or may not have taken effect. After a ring reset it may send its first flit at the edge given in the Interface chapter, section Register ring.
+The ring master drives ``ring_in_*`` and reads ``ring_out_*`` on ``ring_clk``. The ring has no flow control, so the master must keep at most one request open per node and leave at least one empty slot in every 9 consecutive ``ring_clk`` cycles (design review DR-28). An acknowledge then leaves its node within 100 ``ring_clk`` cycles of the request. The master must send a request again when it comes back as a retry flit, and treat an error flit as an access that may or may not have taken effect. After a ring reset it may send its first flit at edge ``k + 3`` (see Resets).
 
 Clocks
 ------
