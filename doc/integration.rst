@@ -263,7 +263,71 @@ Every output of the block is driven from a flip-flop, except ``scan_out``, whose
 Power
 -----
 
-The block is fed through M8 and M9 from a bump array. Each rail has a 16 um square pad every 40 um in both directions, and the VSS array is offset by half a pitch in both directions from the VDD array, with the first VDD pad centred 20 um from the die's south-west corner. Every pad lands on the M9 straps of its rail (1.8 um wide, every 6.25 um a net). ``signoff/wmb_top.power.toml`` lists the feed points under the pads, which the IR analyses take as the rails' sources. The static IR-drop limit of 3 % per rail is measured from the bumps and is shared between the levels, 1.0 % inside a port and 2.0 % in the top's grid, because the two drops add. Any drop in the package and the bumps is outside the block's budget. The macros alone draw about 110 mW, and the Specification chapter, section Layers and power, gives the breakdown.
+The block is fed through M8 and M9 from a bump array over it. Each rail has a 16 um square pad every 40 um in both directions, and the VSS array is offset by half a pitch in both directions from the VDD array, so that every edge of the die has bumps of both rails. Every pad lands on each M9 strap of its rail that it covers.
+
+.. list-table:: Bump array (run 014)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - VDD
+     - VSS
+   * - pad
+     - 16 um square
+     - 16 um square
+   * - pitch, in x and in y
+     - 40 um
+     - 40 um
+   * - centre of the first pad, from the die's south-west corner
+     - 20 um, 20 um
+     - 40 um, 40 um
+   * - pads
+     - 90
+     - 80
+   * - feed points
+     - 1,728
+     - 1,408
+
+A feed point is a square of the strap's width on an M9 strap under a pad. The IR analyses take the feed points as the rails' ideal sources, and ``signoff/wmb_top.power.toml`` lists them. Any drop in the package and the bumps is outside the block's budget.
+
+.. list-table:: Supply pins (run 014)
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Level
+     - Layer
+     - Pins
+   * - ``wmb_top``
+     - M9
+     - VDD and VSS straps 1.8 um wide, every 6.25 um a net, running from south to north across the core
+   * - ``wmb_port``
+     - M6
+     - VDD and VSS straps 0.288 um wide, every 5.4 um a net, running from west to east across the port. The top crosses each with M7 straps of its net every 2.7 um
+
+The static IR-drop limit of 3 % per rail is shared between the levels, 1.0 % inside a port and 2.0 % in the top's grid, because a port's own drop adds to the top grid's drop at the port's pins. The drop depends on the power that each analysis assumes, above all on the register files. The specification gives 1.2 mW per 64x64 and 0.9 mW per 32x46 register file, 110.4 mW for all 96 (Specification chapter, section Layers and power). Sign-off's IR check adds that figure to the power of the kit's typical view, which counts each register file at 5.8 to 5.9 mW and the whole top at 620.4 mW. The project's own check of the top runs the same analysis with each register file at the specification's figure alone, which counts the top at 168.4 mW. The top's grid is designed to meet its share at sign-off's power.
+
+.. list-table:: Static IR drop (run 014)
+   :header-rows: 1
+   :widths: 24 30 10 36
+
+   * - Analysis
+     - Power assumed
+     - Limit
+     - Worst drop
+   * - ``wmb_port``, sign-off
+     - 70.73 mW, register files at the typical view plus 1.2 or 0.9 mW
+     - 1.0 %
+     - 0.55 % (3.87 mV) on the worse rail
+   * - ``wmb_top``, sign-off
+     - 620.4 mW, register files at the typical view plus 1.2 mW, each port at the 70.73 mW of its own run
+     - 2.0 %
+     - VDD 1.45 % (10.2 mV), VSS 1.59 % (11.1 mV)
+   * - ``wmb_top``, the project's check
+     - 168.4 mW, register files at 1.2 or 0.9 mW
+     - 2.0 %
+     - VDD 0.77 % (5.4 mV), VSS 0.72 % (5.0 mV)
+
+At sign-off's power the worst drops of the two levels add up to less than the 3 % limit. Every figure is static, with ideal supplies at the feed points.
 
 Scan
 ----
