@@ -332,7 +332,88 @@ At sign-off's power the worst drops of the two levels add up to less than the 3 
 Scan
 ----
 
-The block has 36 scan chains, four in each port and four in the top's own logic. Chain ``4p + c`` is chain ``c`` of port ``p``, and chains 32 to 35 are the top's. In shift mode you must set ``scan_mode`` and ``scan_en`` to 1 and clock ``scan_clk`` at up to 100 MHz. A clock multiplexer at the root of every functional tree then selects ``scan_clk``, and every flip-flop shifts. The chains are ordered by clock group and by placement. Each port chain holds 1,391 to 1,394 flip-flops and each of the top's 2,693 or 2,694 (run 009). A chain inverts where its length is odd, because the scan flip-flop has only an inverting output.
+The block has 36 scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]`` at the west edge, four in each port and four in the top's own logic. Chain ``4p + c`` is chain ``c`` of port ``p``, and chains 32 to 35 are the top's. The chains are ordered by clock group and by placement. A chain inverts where its length is odd, because the scan flip-flop has only an inverting output.
+
+.. list-table:: Scan chains (run 014)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chains
+     - Flip-flops each
+     - Inverting
+   * - ``4p``, for ``p`` from 0 to 7
+     - 1,391
+     - yes
+   * - ``4p + 1`` and ``4p + 2``
+     - 1,393
+     - yes
+   * - ``4p + 3``
+     - 1,394
+     - no
+   * - 32, 33 and 34
+     - 2,693
+     - yes
+   * - 35
+     - 2,694
+     - no
+
+The block holds 55,341 flip-flops, 5,571 in each port and 10,773 in the top's own logic. The shift check traced every chain of both levels' routed netlists against the chains as stitched, and shifted through all 36 (run 014).
+
+.. list-table:: Pins held in each mode
+   :header-rows: 1
+   :widths: 14 36 20 30
+
+   * - Mode
+     - Held at 0
+     - Held at 1
+     - Running
+   * - functional
+     - ``scan_mode``, ``scan_en``, ``scan_clk``, ``scan_in[35:0]``
+     -
+     - ``core_clk``, every ``chN_clk``, ``ring_clk``
+   * - shift
+     - ``core_clk``, every ``chN_clk``, ``ring_clk``
+     - ``scan_mode``, ``scan_en``
+     - ``scan_clk``, at up to 100 MHz
+
+In shift mode a clock multiplexer at the root of every functional tree selects ``scan_clk``, and every flip-flop shifts. ``scan_out[31:0]`` are low while ``scan_en`` is low, and ``scan_out[35:32]`` follow the last flip-flops of the top's chains in functional mode. The shift was checked with every reset held high and every other input at 0.
+
+Scheduled clock pins
+--------------------
+
+The clock tree takes the clock pins of every register file off its branch early, at both levels, so that the register files' inputs meet hold at FF without padding. Their typical view gives each input 50 ps of hold at FF, 55 ps with the derate, against about 30 ps of a scan flip-flop's clock-to-output. Padding would take about three hold buffers on each of the 1,486 register-file inputs of a port and the 1,136 of the line buffer, which breaks the cap of 8 % of cell area for hold buffers (design review DR-8). The offset is made of clock buffers left out of the register files' branch, so it grows from FF to SS.
+
+.. list-table:: Clock pins scheduled early, planned and routed (run 014)
+   :header-rows: 1
+   :widths: 10 24 14 18 34
+
+   * - Level
+     - Pins
+     - Planned at SS, FF
+     - Routed at SS, FF
+     - Reason
+   * - ``wmb_port``
+     - ``rclk`` and ``wclk`` of ``u_lookup.u_tag0`` and ``u_tag1`` (4)
+     - 75 ps, 35 ps
+     - 80.6 to 84.9 ps, 41.7 to 46.4 ps
+     - the tag read starts the L1 loop, so the early clock gives the read its setup and the write pins their hold at FF
+   * - ``wmb_port``
+     - ``rclk`` and ``wclk`` of ``u_merge.u_merge0`` to ``u_merge7`` (16)
+     - 75 ps, 35 ps
+     - 75.5 to 81.2 ps, 36.1 to 42.3 ps
+     - the merge data is written in W from flip-flops, so the early clock gives the write pins their hold at FF without padding
+   * - ``wmb_port``
+     - ``rclk`` and ``wclk`` of ``u_merge.u_valid`` (2)
+     - 75 ps, 35 ps
+     - 83.1 to 83.7 ps, 44.6 to 45.1 ps
+     - the byte-valid row is written in W from flip-flops, so the early clock gives the write and mask pins their hold at FF without padding
+   * - ``wmb_top``
+     - ``rclk`` and ``wclk`` of ``u_line_buffer.u_buf0`` to ``u_buf7`` (16)
+     - 80 ps, 50 ps
+     - 77.5 to 83.5 ps, 44.6 to 50.7 ps
+     - the line buffer's inputs come from the top's flip-flops, so the early clock gives them their hold at FF, and the read data gains the offset for setup
+
+Every routed offset lies within 20 ps of its plan and under the 150 ps limit. The port's pins repeat in each of ``u_port0`` to ``u_port7``. The hand-off list ``LEVEL.scheduled_skew.csv`` gives every scheduled pin with its planned offset at SS and FF, its routed offset at SS, TT and FF, and its reason. These pins are inside the block and ask nothing of you. If you check the block's clock skew yourself, leave them out, as the block's own checks do.
 
 Hand-off views
 --------------
