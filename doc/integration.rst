@@ -418,35 +418,35 @@ Every routed offset lies within 20 ps of its plan and under the 150 ps limit. Th
 Hand-off views
 --------------
 
-The views below will be built by the project's Makefile into ``build/handoff/``. None of them has been built yet.
+``make handoff`` will build the views below into ``build/handoff/LEVEL/``, for ``LEVEL`` of ``wmb_port`` and ``wmb_top``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 24 40
+   :widths: 36 64
 
    * - View
-     - Levels
-     - Notes
-   * - GDS
-     - ``wmb_port``, ``wmb_top``
-     - the top's GDS contains the eight port instances
-   * - LEF abstract
-     - ``wmb_port``, ``wmb_top``
-     - pins, obstructions and supply pins
-   * - Liberty
-     - ``wmb_port``, ``wmb_top``
-     - one file per corner (SS and FF), written from constraints without a driving cell
-   * - netlist
-     - ``wmb_port``, ``wmb_top``
-     - final, with scan chains stitched
-   * - SPEF
-     - ``wmb_port``, ``wmb_top``
-     - one file per corner, from the routed layout
-   * - SDC
-     - ``wmb_port``, ``wmb_top``
-     - one file per mode (``func`` and ``shift``)
-   * - scheduled-skew list
-     - ``wmb_port``, ``wmb_top``
-     - every scheduled clock pin with its reason, its planned offset and its routed offset at each corner
+     - Contents
+   * - ``LEVEL.gds``
+     - the merged layout. The top's contains the port layout as a cell placed eight times
+   * - ``LEVEL.lef``
+     - the abstract, with pins, obstructions and supply pins
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing views, each written in a session with only its own corner loaded, from the routed database and its extraction, and from constraints without a driving cell. They carry the arcs of both modes
+   * - ``LEVEL.v``
+     - the final netlist with the scan chains
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the routed extraction for each corner. The kit gives one extraction rule set, so the three files are equal, and the corners differ only in the timing of the cells and macros
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of the two modes
+   * - ``LEVEL.scheduled_skew.csv``
+     - every scheduled clock pin with its planned offset at SS and FF, its routed offset at SS, TT and FF, and its reason
+   * - ``LEVEL.latency.csv``
+     - each clock's mean register latency from the level's clock pin at SS, TT and FF
+   * - ``wmb_top.bumps.csv``, top only
+     - every bump pad with its rail, centre and size
+   * - ``wmb_top.supply_pins.csv``, top only
+     - the supply pin map, every VDD and VSS pin shape of the abstract with its layer and rectangle
+
+The build of run 014 wrote an earlier set of these views into ``build/handoff/`` itself, with one SPEF a level, routed offsets at SS and FF only, and no latency, bump or supply-pin list.
 
 The macro timing rests on a typical-only view with a 10 % derate, so every figure in the Liberty views that involves a macro is an estimate.
