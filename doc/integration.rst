@@ -415,6 +415,61 @@ The clock tree takes the clock pins of every register file off its branch early,
 
 Every routed offset lies within 20 ps of its plan and under the 150 ps limit. The port's pins repeat in each of ``u_port0`` to ``u_port7``. The hand-off list ``LEVEL.scheduled_skew.csv`` gives every scheduled pin with its planned offset at SS and FF, its routed offset at SS, TT and FF, and its reason. These pins are inside the block and ask nothing of you. If you check the block's clock skew yourself, leave them out, as the block's own checks do.
 
+Open items and limits
+---------------------
+
+The block is not signed off. The port gives SIGNOFF PASS, and the top has not had a whole sign-off run that reached its end on its current layout. The table collects every known limit and miss of run 014. The sign-off pending list holds no row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Item
+     - Figure or state
+     - Where it stands
+   * - sign-off of ``wmb_top``
+     - A whole run on run 014's layout passed 22 checks and was stopped with the functional-mode timing audit still running, so ``clocks``, ``exceptions``, ``constrained`` and ``sdc`` have no verdict. ``routing`` passed in a run of its own. Sign-off's record holds the top's figures of run 012, except the power
+     - open. The last whole run (run 012) passed every check but ``ir``, on the earlier grid and RTL
+   * - top timing on sign-off's timer
+     - not run on run 014's layout. After the ECO the router's timer gives setup +60.5 ps at SS and hold +10.5 ps at FF in both modes, and flat timing across the hierarchy gives hold +9.0 ps at FF (run 014). Run 012's layout gave +75.9 ps and +10.3 ps on sign-off's timer
+     - open, until the whole run ends
+   * - DRC coverage
+     - The deck runs on a sample of windows. At the top two draws of 303 of the 1,512 windows passed, and how many windows they share was not counted. The port's run covered 36 of 117 (run 014)
+     - passed on the windows drawn
+   * - ``make signoff`` end to end
+     - not run as one command from a clean checkout. Every step has run on the current layouts except the top's whole sign-off run, which takes about three and a half hours
+     - open
+   * - spine height (design review DR-30)
+     - 84.24 um against the planned 40 to 70 um, because synthesis merges the line selection at the spine's east end. The die is 24 um taller than planned
+     - not changed in this release
+   * - write completion (design review DR-25)
+     - one line per core cycle needs every write completed within 64 core cycles (75 ns) of its issue
+     - not changed in this release. The controller must meet it (see CXL.cache controller)
+   * - register-file timing
+     - typical-only view with a 10 % derate. Every timing figure that involves a register file is an estimate
+     - stands
+   * - directed bench cases
+     - DR-22 (a response overtaken by a snoop), DR-23 (a merge in the cycle of the line's read) and DR-27 (queued read-out) are reached by random traffic only. DR-5 (the buffer's write port) is reached by traffic only, because a grant is not visible at the pins
+     - no directed case yet
+   * - ring master's slot rule (design review DR-28)
+     - kept by the bench's master and not tested against a master that breaks it
+     - the master must keep it (see Register ring)
+   * - held merged write (design review DR-38)
+     - The host protocol model takes each address's snoop on its own, without the block's queue, and does not reach the case. The top bench's ``reset`` run of seed 6 covers it
+     - covered by the bench only
+   * - snoop at the edge of a ``GO`` or write completion
+     - the top bench accepts either answer where a snoop meets a ``GO`` or a write completion at the same edge
+     - bench limit
+   * - surviving mutants
+     - two at each level, none of them visible at the pins. The benches catch 96.7 % of all mutants and 95.0 % in control logic at both levels, against 85 % and 70 % (CI, commit 7ad1764)
+     - accepted. The reasons are in the Testbenches guide, section Mutants that survive
+   * - D2H rate after the read-out change (design review DR-37)
+     - 54.40 GB/s for seeds 1 to 12, run with Verilator only. The four-state simulator has not run the workload since the change
+     - stands
+   * - bench fault list
+     - every listed fault fails its run. The last two, the port's read-out before DR-37 and the top's merged write before DR-38, failed on the earlier RTL. Sign-off's bench check passed 18 of 18 items on the port and 24 of 24 on the top (run 014)
+     - closed in run 014
+
 Hand-off views
 --------------
 
