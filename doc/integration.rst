@@ -98,7 +98,7 @@ Clocks
      - Period
      - Setup uncertainty
      - Hold uncertainty
-     - Clocks
+     - Domain
    * - ``core_clk``
      - chip clock generator, east edge
      - 1,176 ps (850 MHz)
@@ -106,7 +106,7 @@ Clocks
      - 8 ps
      - ports and top
    * - ``ch0_clk`` to ``ch7_clk``
-     - each channel controller, forwarded with its data
+     - each channel controller, forwarded with its data, north or south edge
      - 2,500 ps (400 MHz)
      - 75 ps
      - 8 ps
@@ -208,7 +208,7 @@ Resets
      - every ring node's flit register and open access. Registers keep their values
      - every node handles flits from ``ring_clk`` edge ``k + 3``, where edge ``k`` samples ``ring_rst_n`` high
 
-No order is required between the resets. They may be applied and released in any order and may overlap in any way, and a reset may start in any cycle of a transfer between clocks. The minimum of 100 ns is 40 ``chN_clk`` cycles and 10 ``ring_clk`` cycles, which covers the FIFO's reset handshake in both directions and lets the ring nodes see a core reset. Every clock must run throughout.
+No order is required between the resets. They may be applied and released in any order and may overlap in any way, and a reset may start in any cycle of a transfer between clocks. The minimum of 100 ns is 40 ``chN_clk`` cycles and 10 ``ring_clk`` cycles, which covers the FIFO's reset handshake in both directions and lets the ring nodes see a core reset. Every clock must run while any reset is low.
 
 While ``core_rst_n`` is low, ``d2h_*_valid`` and ``h2d_*_credit`` are low from the fourth ``core_clk`` edge after it falls, every ``chN_ready`` from the sixth ``chN_clk`` edge, and the ring nodes answer their requests with retry flits from the sixth ``ring_clk`` edge. A ring access that is open when a core reset starts ends with an error flit. The other bounds are given in the Interface chapter, section Resets.
 
@@ -304,7 +304,7 @@ A feed point is a square of the strap's width on an M9 strap under a pad. The IR
      - M6
      - VDD and VSS straps 0.288 um wide, every 5.4 um a net, running from west to east across the port. The top crosses each with M7 straps of its net every 2.7 um
 
-The static IR-drop limit of 3 % per rail is shared between the levels, 1.0 % inside a port and 2.0 % in the top's grid, because a port's own drop adds to the top grid's drop at the port's pins. The drop depends on the power that each analysis assumes, above all on the register files. The specification gives 1.2 mW per 64x64 and 0.9 mW per 32x46 register file, 110.4 mW for all 96 (Specification chapter, section Layers and power). Sign-off's IR check adds that figure to the power of the kit's typical view, which counts each register file at 5.8 to 5.9 mW and the whole top at 620.4 mW. The project's own check of the top runs the same analysis with each register file at the specification's figure alone, which counts the top at 168.4 mW. The top's grid is designed to meet its share at sign-off's power.
+The static IR-drop limit of 3 % per rail is shared between the levels, 1.0 % inside a port and 2.0 % in the top's grid, because a port's own drop adds to the top grid's drop at the port's pins. The drop depends on the power that each analysis assumes, above all on the register files. The specification gives 1.2 mW per 64x64 and 0.9 mW per 32x46 register file, 110.4 mW for all 96 (Specification chapter, section Layers and power). Sign-off's IR check adds that figure to the power of the kit's typical view. It therefore counts each register file at 5.8 to 5.9 mW and the whole top at 620.4 mW (run 014). The project's own check of the top runs the same analysis with each register file at the specification's figure alone, and counts the top at 168.4 mW (run 014). The top's grid is designed to meet its share at sign-off's power.
 
 .. list-table:: Static IR drop (run 014)
    :header-rows: 1
@@ -428,13 +428,13 @@ The block is not signed off. The port gives SIGNOFF PASS, and the top has not ha
      - Figure or state
      - Where it stands
    * - sign-off of ``wmb_top``
-     - A whole run on run 014's layout passed 22 checks and was stopped with the functional-mode timing audit still running, so ``clocks``, ``exceptions``, ``constrained`` and ``sdc`` have no verdict. ``routing`` passed in a run of its own. Sign-off's record holds the top's figures of run 012, except the power
+     - a whole run on run 014's layout passed 22 checks and was stopped with the functional-mode timing audit still running, so ``clocks``, ``exceptions``, ``constrained`` and ``sdc`` have no verdict. ``routing`` passed in a run of its own. Sign-off's record holds the top's figures of run 012, except the power
      - open. The last whole run (run 012) passed every check but ``ir``, on the earlier grid and RTL
    * - top timing on sign-off's timer
      - not run on run 014's layout. After the ECO the router's timer gives setup +60.5 ps at SS and hold +10.5 ps at FF in both modes, and flat timing across the hierarchy gives hold +9.0 ps at FF (run 014). Run 012's layout gave +75.9 ps and +10.3 ps on sign-off's timer
      - open, until the whole run ends
    * - DRC coverage
-     - The deck runs on a sample of windows. At the top two draws of 303 of the 1,512 windows passed, and how many windows they share was not counted. The port's run covered 36 of 117 (run 014)
+     - the deck runs on a sample of windows. At the top two draws of 303 of the 1,512 windows passed, and how many windows they share was not counted. The port's run covered 36 of 117 (run 014)
      - passed on the windows drawn
    * - ``make signoff`` end to end
      - not run as one command from a clean checkout. Every step has run on the current layouts except the top's whole sign-off run, which takes about three and a half hours
@@ -455,9 +455,9 @@ The block is not signed off. The port gives SIGNOFF PASS, and the top has not ha
      - kept by the bench's master and not tested against a master that breaks it
      - the master must keep it (see Register ring)
    * - held merged write (design review DR-38)
-     - The host protocol model takes each address's snoop on its own, without the block's queue, and does not reach the case. The top bench's ``reset`` run of seed 6 covers it
+     - the host protocol model takes each address's snoop on its own, without the block's queue, and does not reach the case. The top bench's ``reset`` run of seed 6 covers it
      - covered by the bench only
-   * - snoop at the edge of a ``GO`` or write completion
+   * - snoop at the same edge as a ``GO`` or write completion
      - the top bench accepts either answer where a snoop meets a ``GO`` or a write completion at the same edge
      - bench limit
    * - surviving mutants
@@ -473,7 +473,7 @@ The block is not signed off. The port gives SIGNOFF PASS, and the top has not ha
 Hand-off views
 --------------
 
-``make handoff`` will build the views below into ``build/handoff/LEVEL/``, for ``LEVEL`` of ``wmb_port`` and ``wmb_top``.
+``make handoff`` will build the views below into ``build/handoff/wmb_port/`` and ``build/handoff/wmb_top/``, where ``LEVEL`` stands for the level's name.
 
 .. list-table::
    :header-rows: 1
