@@ -18,4 +18,4 @@ Citadelle-WMB merges out-of-order DMA fragments from eight flash channels into w
    * - `Design review <design_review.html>`_
      - the cases found against the plan, their fixes and the runs that cover them
    * - `Integration <integration.html>`_
-     - what the surrounding chip must provide, and the hand-off views
+     - what the surrounding chip must provide, the block's clocks, resets, power and scan, its open items and limits, and the hand-off views
