@@ -9,6 +9,11 @@ threads=${THREADS:-8}
 # The layouts repeat only at the thread count they were made with, while the
 # sign-off runs may take more cores once nothing else runs.
 jobs=${SIGNOFF_JOBS:-$threads}
+
+# Judge a release by its bars
+# SIGNOFF_RELEASE=1 runs both levels with --release, under which nothing may be open.
+release_flag=()
+[ "${SIGNOFF_RELEASE:-0}" = 1 ] && release_flag=(--release)
 out=build/signoff-steps
 mkdir -p "$out"
 prefix=signoff
@@ -19,13 +24,13 @@ source scripts/steps.sh
 step build make handoff THREADS="$threads"
 
 # Sign off the port and run its own checks
-step port-signoff signoff run signoff/wmb_port.toml -j "$jobs"
+step port-signoff signoff run signoff/wmb_port.toml -j "$jobs" "${release_flag[@]}"
 step scan_shift_port make scan-shift-port THREADS="$threads"
 step xcheck_port make xcheck-port THREADS="$threads"
 step layout_checks_port make -k layout-checks-port THREADS="$threads"
 
 # Sign off the top and run its own checks
-step top-signoff signoff run signoff/wmb_top.toml -j "$jobs"
+step top-signoff signoff run signoff/wmb_top.toml -j "$jobs" "${release_flag[@]}"
 step scan_shift_top make scan-shift-top THREADS="$threads"
 step xcheck_top make xcheck-top THREADS="$threads"
 step clock_tree_top make clock-tree-top THREADS="$threads"
@@ -35,6 +40,9 @@ step cell_mix_top make cell-mix-top THREADS="$threads"
 step channels_top make channels-top THREADS="$threads"
 step flat_timing make flat-timing THREADS="$threads"
 step ir_drop_top make ir-drop-top THREADS="$threads"
+
+# Build the top again from the port's hand-off views alone
+step top_from_views make top-from-views THREADS="$threads"
 
 # Count both levels' cells on the layouts just built
 step cell_counts make cell-counts THREADS="$threads"
