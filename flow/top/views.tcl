@@ -25,8 +25,9 @@ read_sdc $view_sdc
 
 # Give the view the arcs of both modes
 # The scan pins are freed and scan_clk joins the functional clocks, as in the
-# ports' views.
-unset_case_analysis [get_ports {scan_mode scan_clk scan_in*}]
+# ports' views. scan_en is freed too, because the ports' chains leave through
+# a gate with it and would otherwise have no arcs to scan_out[31:0].
+unset_case_analysis [get_ports {scan_mode scan_en scan_clk scan_in*}]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_propagated_clock [all_clocks]
 
