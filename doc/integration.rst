@@ -129,7 +129,7 @@ The constraints of both modes add 5 % of on-chip variation to cells and nets, an
 Latency
 ~~~~~~~
 
-The latency at the block's pins runs from each clock pin through the top's tree and the port's own tree to the registers. The project's clock check measured it over every register of the hierarchy at SS and FF. No TT figure of the whole block was recorded. The Liberty views carry the latency of their own corner in their arcs.
+The latency at the block's pins runs from each clock pin through the top's tree and the port's own tree to the registers. The project's clock check measured its range over every register of the hierarchy at SS and FF. The Liberty views carry the latency of their own corner in their arcs.
 
 .. list-table:: Clock latency from the pins of ``wmb_top`` to the registers (run 014)
    :header-rows: 1
@@ -150,6 +150,53 @@ The latency at the block's pins runs from each clock pin through the top's tree 
    * - ``scan_clk``, shift mode
      - 473.6 to 543.0 ps
      - 280.9 to 327.1 ps
+
+The hand-off list ``wmb_top.latency.csv`` gives the mean latency at every corner, measured in each views session with only that corner loaded. It gives the top's own registers and the ports' registers apart. A port's registers count from the arrival at its clock pin plus the port's own latency.
+
+.. list-table:: Mean register latency from the clock pins of ``wmb_top`` (views of run 014's layout)
+   :header-rows: 1
+   :widths: 22 22 18 18 18
+
+   * - Clock
+     - Registers
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - top
+     - 469.3 ps
+     - 344.6 ps
+     - 273.1 ps
+   * - ``core_clk``
+     - ports
+     - 449.8 ps
+     - 330.0 ps
+     - 263.6 ps
+   * - ``ring_clk``
+     - top
+     - 391.4 ps
+     - 288.8 ps
+     - 228.9 ps
+   * - ``ring_clk``
+     - ports
+     - 378.6 ps
+     - 283.5 ps
+     - 229.0 ps
+   * - each ``chN_clk``
+     - its port
+     - 187.0 to 187.2 ps
+     - 140.0 to 140.2 ps
+     - 114.1 to 114.3 ps
+   * - ``scan_clk``, shift mode
+     - top
+     - 496.1 ps
+     - 372.1 ps
+     - 302.1 ps
+   * - ``scan_clk``, shift mode
+     - ports
+     - 504.6 ps
+     - 375.9 ps
+     - 303.5 ps
 
 The limits are 600 ps of insertion from a pin of the top and 100 ps of skew across the hierarchy outside the scheduled pins. The worst figures are 543.0 ps and 69.4 ps, both on ``scan_clk`` at SS (run 014).
 
@@ -473,7 +520,7 @@ The block is not signed off. The port gives SIGNOFF PASS, and the top has not ha
 Hand-off views
 --------------
 
-``make handoff`` will build the views below into ``build/handoff/wmb_port/`` and ``build/handoff/wmb_top/``, where ``LEVEL`` stands for the level's name.
+``make handoff`` builds the views below into ``build/handoff/wmb_port/`` and ``build/handoff/wmb_top/``, where ``LEVEL`` stands for the level's name.
 
 .. list-table::
    :header-rows: 1
@@ -502,6 +549,6 @@ Hand-off views
    * - ``wmb_top.supply_pins.csv``, top only
      - the supply pin map, every VDD and VSS pin shape of the abstract with its layer and rectangle
 
-The build of run 014 wrote an earlier set of these views into ``build/handoff/`` itself, with one SPEF a level, routed offsets at SS and FF only, and no latency, bump or supply-pin list.
+The text views (abstracts and tables) are also committed in ``views/``, and sign-off compares them with each new build. The top's own build reads the port only through the abstract, the timing views, ``wmb_port.latency.csv`` and the GDS, and its synthesis takes only the port's module header from the RTL, as a black box. ``make top-from-views`` builds it again from ``build/handoff/wmb_port/`` alone.
 
 The macro timing rests on a typical-only view with a 10 % derate, so every figure in the Liberty views that involves a macro is an estimate.
