@@ -10,10 +10,10 @@ threads=${THREADS:-8}
 # sign-off runs may take more cores once nothing else runs.
 jobs=${SIGNOFF_JOBS:-$threads}
 
-# Judge a release by its bars
-# SIGNOFF_RELEASE=1 runs both levels with --release, under which nothing may be open.
-release_flag=()
-[ "${SIGNOFF_RELEASE:-0}" = 1 ] && release_flag=(--release)
+# Pass further options to both sign-off runs
+# SIGNOFF_FLAGS="--release --record" judges a release by its bars, under which
+# nothing may be open, and writes the figures to runs/signoff.csv.
+read -r -a signoff_flags <<< "${SIGNOFF_FLAGS:-}"
 out=build/signoff-steps
 mkdir -p "$out"
 prefix=signoff
@@ -24,13 +24,13 @@ source scripts/steps.sh
 step build make handoff THREADS="$threads"
 
 # Sign off the port and run its own checks
-step port-signoff signoff run signoff/wmb_port.toml -j "$jobs" "${release_flag[@]}"
+step port-signoff signoff run signoff/wmb_port.toml -j "$jobs" "${signoff_flags[@]}"
 step scan_shift_port make scan-shift-port THREADS="$threads"
 step xcheck_port make xcheck-port THREADS="$threads"
 step layout_checks_port make -k layout-checks-port THREADS="$threads"
 
 # Sign off the top and run its own checks
-step top-signoff signoff run signoff/wmb_top.toml -j "$jobs" "${release_flag[@]}"
+step top-signoff signoff run signoff/wmb_top.toml -j "$jobs" "${signoff_flags[@]}"
 step scan_shift_top make scan-shift-top THREADS="$threads"
 step xcheck_top make xcheck-top THREADS="$threads"
 step clock_tree_top make clock-tree-top THREADS="$threads"
