@@ -161,17 +161,29 @@ proc check_annotation {} {
 # module pins once the hierarchy is read flat (STA-3440). The top's bound from
 # each reset input then runs on to the port's synchronizer. The notes on
 # several scenes and on a view's tied pins pass, as in the flow.
+# Under the top's timing view the ports' pins do not exist, so the bounds to
+# them find no pins and are dropped. Those warnings pass there alone.
 proc read_checked_constraints {path mode} {
   utl::teeStringBegin
   read_sdc -mode $mode $path
   set sdc_log [utl::teeStringEnd]
   set faults {}
+  set dropped 0
+  set after_reset_pin 0
   foreach line [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} $sdc_log] {
+    set reset_pin [expr {$::scope eq "view" && [string match *STA-0363* $line] && [regexp {'u_port\*/(core|ring|ch)_rst_n'} $line]}]
+    set dropped_bound [expr {$after_reset_pin && [regexp {STA-0473\] set_(max_delay|false_path) does nothing} $line]}]
+    set after_reset_pin $reset_pin
+    if {$reset_pin || $dropped_bound} {
+      incr dropped
+      continue
+    }
     if {[string match *STA-1556* $line] || [string match *STA-3793* $line]} { continue }
     if {[string match *STA-3440* $line] && [regexp {'u_port[0-7]/(core|ring|ch)_rst_n'} $line]} { continue }
     lappend faults $line
   }
   if {[llength $faults] > 0} { refuse "[llength $faults] warning(s) while reading $path: [lindex $faults 0]" }
+  if {$dropped > 0} { figure "$dropped warning(s) on the port partitions' reset pins, which the view lacks" }
   figure "$path read for $mode"
 }
 
