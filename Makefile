@@ -12,6 +12,7 @@ include tools/tools.mk
 include scripts/checks.mk
 -include flow/flow.mk
 -include scripts/layout_checks.mk
+-include scripts/view_timing.mk
 -include scripts/cell_counts.mk
 -include flow/handoff.mk
 -include model/model.mk

@@ -26,6 +26,9 @@ set limit(channel) 12.0
 # Timing, in ps
 set limit(slack_floor) 0.0
 
+# Top's timing views against flat timing at its pins, in ps
+set limit(view_timing) 5.0
+
 # Static IR drop at the typical corner, in percent of its supply in volts
 set limit(ir_drop,port) 1.0
 set limit(ir_drop,top) 2.0
