@@ -67,34 +67,59 @@ proc worst_port_path {port direction scene delay} {
   return $worst
 }
 
-# Measure every port of the block
+# Measure every port of the block into a table
+# The worst path of each group is kept in group_worst.
 set columns {port direction group mode setup setup_far hold hold_far}
-set ports_out [open $::env(PORTS_OUT) w]
-puts $ports_out [join $columns \t]
-set port_count 0
-foreach name [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
-  set port [get_ports $name]
-  set direction [get_property $port direction]
-  if {$direction ni {input output}} { refuse "port $name has direction $direction" }
-  set group [port_group $name $direction]
-  set mode [port_mode $name]
-  set row [list $name $direction $group $mode]
-  foreach delay {max min} check {setup hold} {
-    set worst [worst_port_path $port $direction ${mode}_$corner $delay]
-    if {$worst eq ""} {
-      lappend row - -
-      continue
+proc measure_ports {table} {
+  global corner columns group_worst
+  array unset group_worst
+  set out [open $table w]
+  puts $out [join $columns \t]
+  set count 0
+  foreach name [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
+    set port [get_ports $name]
+    set direction [get_property $port direction]
+    if {$direction ni {input output}} { refuse "port $name has direction $direction" }
+    set group [port_group $name $direction]
+    set mode [port_mode $name]
+    set row [list $name $direction $group $mode]
+    foreach delay {max min} check {setup hold} {
+      set worst [worst_port_path $port $direction ${mode}_$corner $delay]
+      if {$worst eq ""} {
+        lappend row - -
+        continue
+      }
+      lassign $worst slack far
+      lappend row [format %.2f $slack] $far
+      if {![info exists group_worst($group,$check)] || $slack < [lindex $group_worst($group,$check) 0]} {
+        set group_worst($group,$check) [list $slack $name $direction ${mode}_$corner $delay]
+      }
     }
-    set slack [lindex $worst 0]
-    lappend row [format %.2f $slack] [lindex $worst 1]
-    if {![info exists group_worst($group,$check)] || $slack < [lindex $group_worst($group,$check) 0]} {
-      set group_worst($group,$check) [list $slack $name $direction ${mode}_$corner $delay]
-    }
+    puts $out [join $row \t]
+    incr count
   }
-  puts $ports_out [join $row \t]
-  incr port_count
+  close $out
+  return $count
 }
-close $ports_out
+
+if {$side eq "flat"} {
+  # Measure with the reconvergence credit, for reference only
+  set port_count [measure_ports $::env(CREDIT_PORTS_OUT)]
+  figure "$port_count ports measured at $corner with the clock reconvergence credit, in $::env(CREDIT_PORTS_OUT)"
+
+  # Turn the reconvergence credit off for the judged figures
+  # A budget's reference register and the boundary register share the block's
+  # tree, and the flat session credits that common path. A register outside
+  # the block shares no clock path with the block below its pin, so the chip
+  # never takes that credit and the view, which can't carry it, leaves it out.
+  if {[catch {set ::sta_crpr_enabled 0; sta::crpr_enabled} enabled] || $enabled} {
+    refuse "clock reconvergence pessimism removal can't be turned off in this timer"
+  }
+  figure "clock reconvergence pessimism removal off (sta_crpr_enabled [sta::crpr_enabled])"
+}
+
+# Measure the judged figures
+set port_count [measure_ports $::env(PORTS_OUT)]
 figure "$port_count ports measured at $corner on the $side side, in $::env(PORTS_OUT)"
 
 # Report the worst path of every group
@@ -107,8 +132,9 @@ foreach key [lsort -dictionary [array names group_worst]] {
     -fields {slew capacitance input_pin} -digits 2 >> $paths_out
 }
 figure "worst path of every group in $paths_out"
+
 if {$side eq "flat"} {
-  give_verdict "flat slacks of $port_count ports at $corner"
+  give_verdict "flat slacks of $port_count ports at $corner, with and without the reconvergence credit"
 }
 
 # Read the flat side's figures
@@ -131,25 +157,26 @@ proc read_ports {path} {
   if {[dict size $rows] == 0} { refuse "$path holds no port" }
   return $rows
 }
-set flat_rows [read_ports $::env(FLAT_PORTS)]
-set view_rows [read_ports $::env(PORTS_OUT)]
-figure "flat figures from $::env(FLAT_PORTS)"
+set rows(flat) [read_ports $::env(FLAT_PORTS)]
+set rows(credit) [read_ports $::env(FLAT_CREDIT_PORTS)]
+set rows(view) [read_ports $::env(PORTS_OUT)]
+figure "flat figures from $::env(FLAT_PORTS), with the credit from $::env(FLAT_CREDIT_PORTS)"
 
 # Refuse ports that one side lacks
-foreach {rows other label} [list $flat_rows $view_rows "the view" $view_rows $flat_rows "the flat netlist"] {
-  set missing [lmap name [dict keys $rows] { if {[dict exists $other $name]} continue; set name }]
+foreach {side_rows other label} [list $rows(flat) $rows(view) "the view" $rows(view) $rows(flat) "the flat netlist"] {
+  set missing [lmap name [dict keys $side_rows] { if {[dict exists $other $name]} continue; set name }]
   if {[llength $missing] > 0} { miss "[llength $missing] port(s) missing from $label, first [lindex $missing 0]" }
 }
+if {[lsort [dict keys $rows(credit)]] ne [lsort [dict keys $rows(flat)]]} { refuse "the flat tables with and without the credit list other ports" }
 
-# Compare the worst slacks of each group
+# Order the groups
 set tolerance [bar view_timing]
-set table_misses {}
 set group_order {"host inputs" "host outputs"}
 foreach channel {0 1 2 3 4 5 6 7} {
   lappend group_order "ch$channel inputs" "ch$channel outputs"
 }
 lappend group_order "ring inputs" "ring outputs" "scan inputs" "scan outputs" resets clocks
-dict for {name fields} $flat_rows {
+dict for {name fields} $rows(flat) {
   dict lappend group_ports [lindex $fields 2] $name
 }
 foreach group [dict keys $group_ports] {
@@ -164,39 +191,40 @@ proc slack_text {value} {
 
 # Write the table as the groups are compared
 set table_out [open $::env(TABLE_OUT) w]
-set heading [format "%-13s %5s %-5s | %9s %9s %8s | %9s %9s %8s | %s" group ports mode \
-  "setup flat" "view" diff "hold flat" "view" diff result]
+set line_format "%-13s %5s %-5s | %9s %9s %9s %7s | %9s %9s %9s %7s | %s"
+set heading [format $line_format group ports mode "setup flat" credit view diff "hold flat" credit view diff result]
 puts $table_out "Worst slack in ps at the ports of wmb_top, flat netlist against the view, at $corner"
-puts $table_out "Flat: $::env(FLAT_PORTS)"
+puts $table_out "Flat: $::env(FLAT_PORTS), without clock reconvergence credit"
+puts $table_out "Credit: $::env(FLAT_CREDIT_PORTS), with it, for reference"
 puts $table_out "View: $::env(VIEW)"
-puts $table_out "Tolerance: $tolerance ps on each group's worst setup and hold"
+puts $table_out "Tolerance: $tolerance ps on each group's worst setup and hold, flat against view"
 puts $table_out ""
 puts $table_out $heading
 figure $heading
+set table_misses {}
 foreach group $group_order {
   set names [dict get $group_ports $group]
-  set modes [lsort -unique [lmap name $names { lindex [dict get $flat_rows $name] 3 }]]
+  set modes [lsort -unique [lmap name $names { lindex [dict get $rows(flat) $name] 3 }]]
   set row [list $group [llength $names] [expr {[llength $modes] == 1 ? $modes : "both"}]]
   set group_misses {}
   foreach check {setup hold} index {4 6} {
     set lowest(flat) ""
+    set lowest(credit) ""
     set lowest(view) ""
     set one_sided {}
     foreach name $names {
-      if {![dict exists $view_rows $name]} { continue }
-      set flat [lindex [dict get $flat_rows $name] $index]
-      set view [lindex [dict get $view_rows $name] $index]
-      if {($flat eq "-") != ($view eq "-")} {
-        lappend one_sided "$name ([expr {$flat eq "-" ? "view" : "flat"}] only)"
+      if {![dict exists $rows(view) $name]} { continue }
+      foreach which {flat credit view} {
+        set port_slack($which) [lindex [dict get $rows($which) $name] $index]
+        if {$port_slack($which) ne "-" && ($lowest($which) eq "" || $port_slack($which) < $lowest($which))} { set lowest($which) $port_slack($which) }
       }
-      foreach which {flat view} {
-        set value [set $which]
-        if {$value ne "-" && ($lowest($which) eq "" || $value < $lowest($which))} { set lowest($which) $value }
+      if {($port_slack(flat) eq "-") != ($port_slack(view) eq "-")} {
+        lappend one_sided "$name ([expr {$port_slack(flat) eq "-" ? "view" : "flat"}] only)"
       }
     }
     set difference ""
     if {$lowest(flat) ne "" && $lowest(view) ne ""} { set difference [expr {$lowest(view) - $lowest(flat)}] }
-    lappend row [slack_text $lowest(flat)] [slack_text $lowest(view)] \
+    lappend row [slack_text $lowest(flat)] [slack_text $lowest(credit)] [slack_text $lowest(view)] \
       [expr {$difference eq "" ? "-" : [format %+.1f $difference]}]
     if {[llength $one_sided] > 0} {
       lappend group_misses "$check paths on one side only at [llength $one_sided] port(s), first [lindex $one_sided 0]"
@@ -205,7 +233,7 @@ foreach group $group_order {
       lappend group_misses [format "%s differs by %.1f ps, over %s ps" $check $difference $tolerance]
     }
   }
-  set line [format "%-13s %5d %-5s | %9s %9s %8s | %9s %9s %8s | %s" {*}$row [expr {[llength $group_misses] ? "FAIL" : "pass"}]]
+  set line [format $line_format {*}$row [expr {[llength $group_misses] ? "FAIL" : "pass"}]]
   puts $table_out $line
   figure $line
   foreach text $group_misses {

@@ -9,11 +9,14 @@ VIEW_TIMING_BAD_DIR := $(VIEW_TIMING_DIR)/bad_case
 # Session inputs
 # The flat side is the flat timing check's session. The view side reads the
 # top's view of the corner under a wrapper, with the same constraints.
+# The flat side also writes its figures with the reconvergence credit.
+VIEW_TIMING_FLAT_FILES = FLAT_PORTS=$(1)/flat_ports_$(2).tsv FLAT_CREDIT_PORTS=$(1)/flat_ports_credit_$(2).tsv
 VIEW_TIMING_FLAT = $(HIERARCHY_TIMING) SIDE=flat PORTS_OUT=$(abspath $(VIEW_TIMING_DIR))/flat_ports_$(1).tsv \
+	CREDIT_PORTS_OUT=$(abspath $(VIEW_TIMING_DIR))/flat_ports_credit_$(1).tsv \
 	PATHS_OUT=$(abspath $(VIEW_TIMING_DIR))/flat_paths_$(1).rpt
 VIEW_TIMING_VIEW = SCOPE=view SIDE=view DESIGN=wmb_top_chip VIEW=$(abspath $(TOP_DIR))/wmb_top_$(1).lib \
 	VIEW_LEF=$(abspath $(TOP_DIR))/wmb_top.lef WRAPPER=$(abspath $(2))/wmb_top_chip_$(1).v \
-	FLAT_PORTS=$(abspath $(VIEW_TIMING_DIR))/flat_ports_$(3).tsv PORTS_OUT=$(abspath $(2))/view_ports_$(1).tsv \
+	$(call VIEW_TIMING_FLAT_FILES,$(abspath $(VIEW_TIMING_DIR)),$(3)) PORTS_OUT=$(abspath $(2))/view_ports_$(1).tsv \
 	PATHS_OUT=$(abspath $(2))/view_paths_$(1).rpt FLAT_SDC=$(abspath constraints/wmb_top.flat.sdc) $(TOP_TIMING)
 
 # Write the wrapper of one corner's view: $(call view_wrapper,CORNER,FOLDER)
