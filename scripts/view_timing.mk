@@ -9,10 +9,14 @@ VIEW_TIMING_BAD_DIR := $(VIEW_TIMING_DIR)/bad_case
 # Session inputs
 # The flat side is the flat timing check's session. The view side reads the
 # top's view of the corner under a wrapper, with the same constraints.
-# The flat side also writes its figures with the reconvergence credit.
-VIEW_TIMING_FLAT_FILES = FLAT_PORTS=$(1)/flat_ports_$(2).tsv FLAT_CREDIT_PORTS=$(1)/flat_ports_credit_$(2).tsv
+# The flat side also writes its figures with the reconvergence credit, the
+# reference registers' arrivals and the delays that count from them.
+VIEW_TIMING_FLAT_FILES = FLAT_PORTS=$(1)/flat_ports_$(2).tsv FLAT_CREDIT_PORTS=$(1)/flat_ports_credit_$(2).tsv \
+	FLAT_REFERENCES=$(1)/flat_references_$(2).tsv FLAT_BUDGETS=$(1)/flat_budgets_$(2).tsv
 VIEW_TIMING_FLAT = $(HIERARCHY_TIMING) SIDE=flat PORTS_OUT=$(abspath $(VIEW_TIMING_DIR))/flat_ports_$(1).tsv \
 	CREDIT_PORTS_OUT=$(abspath $(VIEW_TIMING_DIR))/flat_ports_credit_$(1).tsv \
+	REFERENCES_OUT=$(abspath $(VIEW_TIMING_DIR))/flat_references_$(1).tsv \
+	BUDGETS_OUT=$(abspath $(VIEW_TIMING_DIR))/flat_budgets_$(1).tsv \
 	PATHS_OUT=$(abspath $(VIEW_TIMING_DIR))/flat_paths_$(1).rpt
 VIEW_TIMING_VIEW = SCOPE=view SIDE=view DESIGN=wmb_top_chip VIEW=$(abspath $(TOP_DIR))/wmb_top_$(1).lib \
 	VIEW_LEF=$(abspath $(TOP_DIR))/wmb_top.lef WRAPPER=$(abspath $(2))/wmb_top_chip_$(1).v \
