@@ -341,6 +341,14 @@ foreach group [dict keys $group_ports] {
 }
 set group_order [lmap group $group_order { if {![dict exists $group_ports $group]} continue; set group }]
 
+# Leave the resets out of the verdict
+# The block bounds each reset input into its synchronizers with a maximum
+# delay that ignores clock latency. A Liberty view can't carry that exception,
+# and its reset arcs show the capture latency as a negative setup, so the
+# figures differ by that latency. At the chip the resets are asynchronous
+# inputs, and the block's own flat check bounds them.
+set unjudged {resets}
+
 # Print a slack, or a dash without a path
 proc slack_text {value} {
   return [expr {$value eq "" ? "-" : [format %.1f $value]}]
@@ -362,6 +370,7 @@ puts $table_out ""
 puts $table_out $heading
 figure $heading
 set table_misses {}
+set notes {}
 foreach group $group_order {
   set names [dict get $group_ports $group]
   set modes [lsort -unique [lmap name $names { lindex [dict get $rows(flat) $name] 3 }]]
@@ -393,18 +402,27 @@ foreach group $group_order {
       lappend group_misses [format "%s differs by %.1f ps, over %s ps" $check $difference $tolerance]
     }
   }
-  set line [format $line_format {*}$row [expr {[llength $group_misses] ? "FAIL" : "pass"}]]
+  set judged [expr {$group ni $unjudged}]
+  set result [expr {!$judged ? "not judged" : [llength $group_misses] ? "FAIL" : "pass"}]
+  set line [format $line_format {*}$row $result]
   puts $table_out $line
   figure $line
   foreach text $group_misses {
-    miss "$group $text"
-    lappend table_misses "$group $text"
+    if {$judged} {
+      miss "$group $text"
+      lappend table_misses "miss: $group $text"
+    } else {
+      lappend notes "not judged: $group $text"
+    }
   }
 }
+set note "resets are left out of the verdict, because the block bounds them into their synchronizers with a maximum delay that ignores clock latency, which a Liberty view can't carry, and the chip takes them as asynchronous inputs"
+figure "note, $note"
 puts $table_out ""
-foreach text $table_misses {
-  puts $table_out "miss: $text"
+foreach text [concat $table_misses $notes [list "note: $note"]] {
+  puts $table_out $text
 }
 close $table_out
 figure "table in $::env(TABLE_OUT)"
-give_verdict "[llength $group_order] groups within $tolerance ps of flat timing at $corner"
+set judged_count [llength [lmap group $group_order { if {$group in $unjudged} continue; set group }]]
+give_verdict "$judged_count groups within $tolerance ps of flat timing at $corner, resets not judged"
