@@ -41,13 +41,14 @@ step channels_top make channels-top THREADS="$threads"
 step flat_timing make flat-timing THREADS="$threads"
 step ir_drop_top make ir-drop-top THREADS="$threads"
 
-# Build the top again from the port's hand-off views alone
+# Build the top again from the port's hand-off views alone, and time its views against flat timing
 step top_from_views make top-from-views THREADS="$threads"
+step views_timing_top make views-timing-top THREADS="$threads"
 
 # Count both levels' cells on the layouts just built
 step cell_counts make cell-counts THREADS="$threads"
 
 # See every check refuse its bad case
-step checks_refuse make -k scan-shift-fails-port xcheck-fails layout-checks-fail-port layout-checks-fail-top freeze-check-fails cell-counts-fail THREADS="$threads"
+step checks_refuse make -k scan-shift-fails-port xcheck-fails layout-checks-fail-port layout-checks-fail-top freeze-check-fails cell-counts-fail views-timing-fails-top THREADS="$threads"
 
 finish_steps
