@@ -18,7 +18,7 @@ wmb_port,synth_cells,17110
 wmb_port,timed_endpoints,26466
 wmb_port,wire_length_um,170026
 wmb_top,bench_d2h_gbps,54.4
-wmb_top,cell_area_um2,9578.74
+wmb_top,cell_area_um2,9554.07
 wmb_top,core_area_um2,142549
 wmb_top,die_area_um2,145839
 wmb_top,excepted_endpoints,198
@@ -28,6 +28,6 @@ wmb_top,max_delays_ns,13.826
 wmb_top,period_ns,1.176
 wmb_top,power_mw,620.399
 wmb_top,setup_slack_ns,0.075863
-wmb_top,synth_cells,40104
+wmb_top,synth_cells,39275
 wmb_top,timed_endpoints,50008
-wmb_top,wire_length_um,1.40712e+06
+wmb_top,wire_length_um,1.40825e+06
