@@ -58,7 +58,7 @@ First round
      - The macros' typical view gives 50 ps of input hold at FF against about 30 ps of flip-flop clock-to-output. Three hold buffers on each of the 1,486 macro inputs of a port and the 1,136 inputs of the line buffer take 6 to 9 % of the port's cell area and 6 to 12 % of the top's, depending on the average cell size, before any other hold repair. The cap is 8 %.
      - serious
      - Every macro clock pin at both levels is scheduled early, sized to meet hold at FF (about 35 ps at FF and 75 ps at SS), and listed with its planned offset at each corner.
-     - hold-buffer area and scheduled offsets on the first clock tree (not run yet)
+     - ``make layout-checks-port`` and ``make layout-checks-top``: hold buffers 5.10 % of the port's cell area and 5.60 % of the top's, and every scheduled pin within 20 ps of plan after routing (run 014)
    * - DR-9
      - When ``core_rst_n`` falls, the FIFO's read side is in reset within a few core cycles but ``ch_ready`` falls 7 to 10 ns later, so two or three beats are taken while the logic behind the port is in reset.
      - minor
@@ -88,7 +88,7 @@ First round
      - The top grid's drop is about 1.3 % with sources on the straps at a 50 um bump pitch and 2.7 % with one source per bump, while a port's own drop is about 0.2 %. An even 1.5 % split leaves the top no margin.
      - minor
      - The limit is split 1.0 % to the port and 2.0 % to the top, with bumps at most 50 um apart per rail and sources at strap level.
-     - IR drop of the top (not run yet)
+     - sign-off's ``ir`` check and ``make ir-drop-top``: port 0.55 %, top 1.45 % on VDD and 1.59 % on VSS at sign-off's power with 40 um bumps (run 014, design review DR-36)
    * - DR-15
      - Two 130 um port rows and a 40 to 70 um spine give a die 300 to 330 um high, not 350 um. A smaller measured cell area at 56 % would also give a port shorter than the 116 um that four stacked merge macros with halos need.
      - minor
