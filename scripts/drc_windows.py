@@ -11,7 +11,7 @@ import klayout.db as db
 parser = argparse.ArgumentParser()
 parser.add_argument("runs", nargs="+", type=Path, help="sign-off output folders, each with drc/window*.gds")
 parser.add_argument("--total", type=int, required=True, help="windows on the die")
-parser.add_argument("--grid", type=float, default=0.5, help="rounding of a window's box in um")
+parser.add_argument("--grid", type=float, default=0.5, help="rounding of a layer's extent in um")
 args = parser.parse_args()
 
 
@@ -19,27 +19,25 @@ def fail(message):
     sys.exit(f"drc windows: FAIL, {message}")
 
 
-# Find a window's box
-# Shapes that cross the window are kept whole, so a long wire reaches past it.
-# Most layers end at the window's edges, so the box that most layers share,
-# rounded to the grid, is taken as the window.
-def window_box(path):
+# Fingerprint a window
+# Shapes that cross a window are kept whole, so a window's layout is not a
+# clean box. Each layer's shape count and extent together tell the windows
+# apart, and the same window drawn by two seeds gives the same fingerprint.
+def window_fingerprint(path):
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    boxes = collections.Counter()
+    layers = []
     for layer in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(layer))
         if region.is_empty():
             continue
         box = region.bbox().to_dtype(layout.dbu)
-        boxes[tuple(round(value / args.grid) * args.grid for value in (box.left, box.bottom, box.right, box.top))] += 1
-    if not boxes:
+        extent = tuple(round(value / args.grid) * args.grid for value in (box.left, box.bottom, box.right, box.top))
+        layers.append((str(layout.get_info(layer)), region.count(), extent))
+    if not layers:
         fail(f"{path} holds no shapes")
-    (box, count), = boxes.most_common(1)
-    if count < 3:
-        fail(f"{path} has no box shared by three layers, best {box} on {count}")
-    return box
+    return tuple(sorted(layers))
 
 
 # Collect each run's windows
@@ -48,9 +46,9 @@ for run in args.runs:
     paths = sorted((run / "drc").glob("window*.gds"))
     if not paths:
         fail(f"no window layouts in {run / 'drc'}")
-    boxes = {window_box(path) for path in paths}
+    boxes = {window_fingerprint(path) for path in paths}
     if len(boxes) != len(paths):
-        fail(f"{run} has {len(paths)} windows but {len(boxes)} distinct boxes")
+        fail(f"{run} has {len(paths)} windows but {len(boxes)} distinct fingerprints")
     new = len(boxes - seen)
     seen |= boxes
     print(f"drc windows: {run} checked {len(boxes)} windows, {new} not seen before")
