@@ -467,7 +467,7 @@ Every routed offset lies within 20 ps of its plan and under the 150 ps limit. Th
 Open items and limits
 ---------------------
 
-The block is not signed off. The port gives SIGNOFF PASS, and the top has not had a whole sign-off run that reached its end on its current layout. The table collects every known limit and miss of run 014. The sign-off pending list holds no row.
+Release 1.0 is signed off: from a clean checkout, the sign-off command under its release bars gives SIGNOFF PASS on ``wmb_port`` and ``wmb_top`` (run 016). The table collects every known limit and miss. The sign-off pending list holds one row of the project's own, the views' timing at SS and TT.
 
 .. list-table::
    :header-rows: 1
@@ -476,18 +476,15 @@ The block is not signed off. The port gives SIGNOFF PASS, and the top has not ha
    * - Item
      - Figure or state
      - Where it stands
-   * - sign-off of ``wmb_top``
-     - a whole run on run 014's layout passed 22 checks and was stopped with the functional-mode timing audit still running, so ``clocks``, ``exceptions``, ``constrained`` and ``sdc`` have no verdict. ``routing`` passed in a run of its own. Sign-off's record holds the top's figures of run 012, except the power
-     - open. The last whole run (run 012) passed every check but ``ir``, on the earlier grid and RTL
-   * - top timing on sign-off's timer
-     - not run on run 014's layout. After the ECO the router's timer gives setup +60.5 ps at SS and hold +10.5 ps at FF in both modes, and flat timing across the hierarchy gives hold +9.0 ps at FF (run 014). Run 012's layout gave +75.9 ps and +10.3 ps on sign-off's timer
-     - open, until the whole run ends
+   * - timing views against flat timing
+     - within 5.0 ps at FF. At SS the views are 7.1 ps more pessimistic on host input setup and 5.6 ps on ring output setup, at TT 6.6 ps on host input setup (run 015)
+     - open (see Hand-off views)
    * - DRC coverage
-     - the deck runs on a sample of windows. At the top two draws of 303 of the 1,512 windows passed, and how many windows they share was not counted. The port's run covered 36 of 117 (run 014)
+     - the deck runs on a sample of windows. At the top 14 draws of 303 windows checked 936 of the 1,512, with 0 violations, and 576 have not been drawn (run 016). The port's run covers 36 of 117
      - passed on the windows drawn
    * - ``make signoff`` end to end
-     - not run as one command from a clean checkout. Every step has run on the current layouts except the top's whole sign-off run, which takes about three and a half hours
-     - open
+     - run once from a clean checkout of release 1.0 under the release bars: "18 passed, 0 failed, 1 open", the open step being the views' timing (run 016)
+     - closed but for the views' timing
    * - spine height (design review DR-30)
      - 84.24 um against the planned 40 to 70 um, because synthesis merges the line selection at the spine's east end. The die is 24 um taller than planned
      - not changed in this release

@@ -177,5 +177,35 @@ Each run that decided something has a short record beside this page. The layout 
      - 0 router violations
      - not run
      - 9,554.1
+   * - 015
+     - wmb_top
+     - 3ccdbee
+     - hand-off views; the top built again from the port's views, byte for byte equal to run 014
+     - +60.5 (layout of run 014)
+     - 0
+     - +10.5 at FF, both modes
+     - 0 router violations
+     - not run
+     - 9,554.1
+   * - 016
+     - wmb_port
+     - c6fa78d
+     - GDS, ``make signoff`` under the release bars: SIGNOFF PASS (release 1.0)
+     - +59.8 at sign-off
+     - 0
+     - +8.6 at sign-off
+     - 0 router violations
+     - pass
+     - 3,565.3
+   * - 016
+     - wmb_top
+     - c6fa78d
+     - GDS, ``make signoff`` under the release bars: SIGNOFF PASS (release 1.0)
+     - +73.4 at sign-off (flat +60.5)
+     - 0
+     - +10.1 at sign-off (flat +9.0 at FF)
+     - 0 router violations
+     - pass, 936 of 1,512 windows in 14 draws
+     - 9,554.1
 
-All setup figures up to run 004 are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Runs 005 to 014 are timed on the built tree and extracted routes, in both modes at SS and FF. The top's cell area counts its own cells, not the ports or the macros. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
+All setup figures up to run 004 are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Runs 005 to 016 are timed on the built tree and extracted routes, in both modes at SS and FF. The top's cell area counts its own cells, not the ports or the macros. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
