@@ -538,7 +538,7 @@ Hand-off views
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - the routed extraction for each corner. The kit gives one extraction rule set, so the three files are equal, and the corners differ only in the timing of the cells and macros
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the constraints of the two modes
+     - the constraints of the two modes. They take the reference register of the host, ring and scan budgets from a helper of the sign-off command (``at_mean_arrival``). Without that helper, count those budgets from the clock pin plus the mean register latency of ``wmb_top.latency.csv``
    * - ``LEVEL.scheduled_skew.csv``
      - every scheduled clock pin with its planned offset at SS and FF, its routed offset at SS, TT and FF, and its reason
    * - ``LEVEL.latency.csv``
