@@ -9,6 +9,9 @@ mkdir -p "$out"
 prefix=ci
 source scripts/steps.sh
 
+# Count a sign-off run that ends open as open
+step steps-count bash scripts/test_steps.sh
+
 # Check the sources of both levels
 step port-function signoff run signoff/wmb_port.toml -j "$threads" --only lock,design,bench,mutants --out "$out/port-function"
 step top-function signoff run signoff/wmb_top.toml -j "$((threads * 2))" --only lock,design,bench,mutants --out "$out/top-function"

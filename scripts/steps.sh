@@ -13,8 +13,21 @@ step() {
     shift
     echo "$prefix: $name"
     if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "$prefix: $name passed"
+        # Count a sign-off run that ends open as open
+        # The sign-off command exits 0 on SIGNOFF OPEN, where every failure
+        # stands on the pending list, so its verdict line decides.
+        local verdict
+        verdict=$(grep -E '^SIGNOFF [A-Z]+' "$out/$name.log" | tail -1)
+        if [[ $verdict == "SIGNOFF OPEN"* ]]; then
+            local items
+            items=$(grep -E '^(FAIL|OPEN) +[a-z_]+ ' "$out/$name.log" | awk '{ print $2 }' | sort -u | paste -sd, -)
+            open=$((open + 1))
+            open_items="$open_items $name(${items:-unnamed})"
+            echo "$prefix: $name ended SIGNOFF OPEN, open checks: ${items:-none named in the log}"
+        else
+            passed=$((passed + 1))
+            echo "$prefix: $name passed"
+        fi
     elif [ -n "${pending_file:-}" ] && grep -q "^$name  " "$pending_file"; then
         open=$((open + 1))
         open_items="$open_items $name"
