@@ -16,13 +16,18 @@ views-top: $(TOP_DIR)/wmb_top.lef
 
 # Gather one level's views: $(call gather_views,LEVEL,FOLDER,ROUTED_STAGE)
 # The kit has one extraction rule set, so each corner's SPEF is the same extraction.
+# The abstract and the timing views take a header of their own in place of the
+# writer's generated-by line.
 define gather_views
 	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	@cp $(2)/8_final.gds $(HANDOFF)/$(1)/$(1).gds
 	@cp $(2)/8_final.v $(HANDOFF)/$(1)/$(1).v
-	@cp $(2)/$(1).lef $(2)/$(1).latency.csv $(2)/$(1).scheduled_skew.csv $(2)/$(1).supply_pins.csv $(HANDOFF)/$(1)/
+	@cp $(2)/$(1).latency.csv $(2)/$(1).scheduled_skew.csv $(2)/$(1).supply_pins.csv $(HANDOFF)/$(1)/
+	@{ echo "# $(1) abstract, written by make handoff from the routed layout and kept in views/ by make views"; \
+		sed '1{/^# generated-by:/d}' $(2)/$(1).lef; } > $(HANDOFF)/$(1)/$(1).lef
 	@for corner in $(PORT_CORNERS); do \
-		cp $(2)/$(1)_$$corner.lib $(HANDOFF)/$(1)/$(1)_$$corner.lib; \
+		{ echo "/* $(1) timing view at $$corner, written by make handoff from the routed layout */"; \
+			sed '1{/^\/\* generated-by:/d}' $(2)/$(1)_$$corner.lib; } > $(HANDOFF)/$(1)/$(1)_$$corner.lib; \
 		cp $(2)/$(3).spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
 	done
 	@cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
