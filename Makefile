@@ -5,12 +5,17 @@ BUILD := build
 PORT_DIR := $(BUILD)/wmb_port
 TOP_DIR := $(BUILD)/wmb_top
 
+# The top that is handed off and checked: the boundary ECO on release 1.0's top
+ECO_DIR := $(BUILD)/wmb_top_eco
+TOP_FINAL_DIR ?= $(ECO_DIR)
+
 .PHONY: all ci signoff synth synth-port synth-top equiv equiv-port equiv-top early early-port early-top check check-port check-top FORCE
 all: handoff
 
 include tools/tools.mk
 include scripts/checks.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include scripts/layout_checks.mk
 -include scripts/view_timing.mk
 -include scripts/cell_counts.mk

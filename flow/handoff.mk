@@ -33,9 +33,10 @@ define gather_views
 	@cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
 endef
 
-handoff: $(PORT_DIR)/8_final.gds $(PORT_DIR)/wmb_port.lef $(TOP_DIR)/8_final.gds $(TOP_DIR)/wmb_top.lef
+# The top's views come from TOP_FINAL_DIR, the boundary ECO unless named otherwise.
+handoff: $(PORT_DIR)/8_final.gds $(PORT_DIR)/wmb_port.lef $(TOP_FINAL_DIR)/8_final.gds $(TOP_FINAL_DIR)/wmb_top.lef
 	$(call gather_views,wmb_port,$(PORT_DIR),7_route)
-	$(call gather_views,wmb_top,$(TOP_DIR),7_eco)
+	$(call gather_views,wmb_top,$(TOP_FINAL_DIR),7_eco)
 	@cp $(TOP_DIR)/power_bumps.csv $(HANDOFF)/wmb_top/wmb_top.bumps.csv
 	@echo "handoff: views of both levels in $(HANDOFF)"
 	@ls $(HANDOFF)/wmb_port $(HANDOFF)/wmb_top

@@ -26,8 +26,12 @@ cell-counts: cell-counts-port cell-counts-top
 cell-counts-port:
 	$(call count_cells,wmb_port,$(PORT_DIR),$(PORT_COUNT_STAGES),$(CELL_COUNT_LEFS))
 
+# The boundary ECO's routed and filled layouts follow release 1.0's stages
+# under names of their own, which the counts take from the file names.
 cell-counts-top:
-	$(call count_cells,wmb_top,$(TOP_DIR),$(TOP_COUNT_STAGES),$(CELL_COUNT_LEFS) $(PORT_DIR)/wmb_port.lef)
+	@ln -sfn $(abspath $(ECO_DIR))/7_eco.def $(TOP_DIR)/9_boundary_eco.def
+	@ln -sfn $(abspath $(ECO_DIR))/8_final.def $(TOP_DIR)/9_boundary_final.def
+	$(call count_cells,wmb_top,$(TOP_DIR),$(TOP_COUNT_STAGES) 9_boundary_eco 9_boundary_final,$(CELL_COUNT_LEFS) $(PORT_DIR)/wmb_port.lef)
 
 # Bad cases
 # The port's stages from placement on hold cells that its netlist lacks, and

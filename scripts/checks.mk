@@ -13,7 +13,7 @@ MACRO_MODELS := sim/fakeregfile_32x46.v sim/fakeregfile_64x64.v
 # is read placed until it is routed, with the port's routed netlist for its eight ports.
 PORT_SCAN_NETLIST ?= $(PORT_DIR)/8_final.v
 PORT_SCAN_REFERENCE ?= $(PORT_DIR)/4_place.v
-TOP_SCAN_NETLIST ?= $(TOP_DIR)/8_final.v
+TOP_SCAN_NETLIST ?= $(TOP_FINAL_DIR)/8_final.v
 TOP_SCAN_REFERENCE ?= $(TOP_DIR)/4_place.v
 
 # Scan shift of one level: $(call scan_shift,LEVEL,NETLIST,REFERENCE,FOLDER,BLOCK_NETLIST)

@@ -3,7 +3,7 @@
 LAYOUT_LIMITS := scripts/layout_limits.tcl
 LAYOUT_CHECK_TIMEOUT ?= 900
 PORT_CHECKS := $(PORT_DIR)/checks
-TOP_CHECKS := $(TOP_DIR)/checks
+TOP_CHECKS := $(TOP_FINAL_DIR)/checks
 LAYOUT_CHECK_CORNERS := SS TT FF
 
 .PHONY: layout-checks-port layout-checks-top layout-checks-fail-port flat-timing flat-timing-port flat-timing-shell-port \
@@ -96,13 +96,13 @@ flat-timing-shell-port:
 TOP_SHIFT_SDC ?= constraints/wmb_top.shift.sdc
 TOP_PLACED_DB ?= $(TOP_DIR)/4_place.odb
 TOP_TIMING = SDC=$(abspath $(TOP_SDC)) SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) OUT_DIR=$(abspath $(TOP_CHECKS))
-TOP_LAYOUT = SCOPE=top DB=$(abspath $(TOP_DIR))/8_final.odb SPEF=$(abspath $(TOP_DIR))/7_eco.spef \
+TOP_LAYOUT = SCOPE=top DB=$(abspath $(TOP_FINAL_DIR))/8_final.odb SPEF=$(abspath $(TOP_FINAL_DIR))/7_eco.spef \
 	PORT_VIEWS=$(abspath $(PORT_DIR)) $(TOP_TIMING)
-TOP_CELL_MIX = SCOPE=top DB=$(abspath $(TOP_DIR))/8_final.odb \
+TOP_CELL_MIX = SCOPE=top DB=$(abspath $(TOP_FINAL_DIR))/8_final.odb \
 	HOLD_LOGS="$(foreach stage,$(LAYOUT_REPAIR_STAGES) eco,$(abspath $(TOP_DIR))/$(stage).log)"
 HIERARCHY_TIMING = SCOPE=hierarchy DESIGN=wmb_top \
-	NETLISTS="$(abspath $(PORT_DIR))/8_final.v $(abspath $(TOP_DIR))/8_final.v" \
-	SPEF=$(abspath $(TOP_DIR))/7_eco.spef PARTITION_SPEFS=u_port*=$(abspath $(PORT_DIR))/7_route.spef \
+	NETLISTS="$(abspath $(PORT_DIR))/8_final.v $(abspath $(TOP_FINAL_DIR))/8_final.v" \
+	SPEF=$(abspath $(TOP_FINAL_DIR))/7_eco.spef PARTITION_SPEFS=u_port*=$(abspath $(PORT_DIR))/7_route.spef \
 	CHECK_DIR=$(abspath $(TOP_CHECKS)) FLAT_SDC=$(abspath constraints/wmb_top.flat.sdc) $(TOP_TIMING)
 
 # Top and hierarchy checks
@@ -132,9 +132,10 @@ cell-mix-top:
 # analysis sign-off runs; the router's own gave other figures on the same
 # inputs (see tools/README.rst).
 SIGNOFF_OUT ?= build/signoff
-TOP_IR_DROP = SCOPE=top DEF=$(abspath $(TOP_DIR))/8_final.def PORT_LEF=$(abspath $(PORT_DIR))/wmb_port.lef \
+TOP_SIGNOFF_NAME ?= wmb_top_eco
+TOP_IR_DROP = SCOPE=top DEF=$(abspath $(TOP_FINAL_DIR))/8_final.def PORT_LEF=$(abspath $(PORT_DIR))/wmb_port.lef \
 	CHECK_DIR=$(abspath $(TOP_CHECKS)) \
-	INSTANCE_POWER=$(abspath $(SIGNOFF_OUT))/wmb_top/power/instances.tsv \
+	INSTANCE_POWER=$(abspath $(SIGNOFF_OUT))/$(TOP_SIGNOFF_NAME)/power/instances.tsv \
 	PORT_POWER=$(abspath $(SIGNOFF_OUT))/wmb_port/power/instances.tsv \
 	KIT_RC=$(KIT_DIR)/setRC.tcl
 TOP_SOURCES ?= signoff/wmb_top.power.toml

@@ -20,7 +20,7 @@ prefix=signoff
 pending_file=signoff/pending
 source scripts/steps.sh
 
-# Build both levels to their hand-off views
+# Build both levels and the ECO to their hand-off views
 step build make handoff THREADS="$threads"
 
 # Sign off the port and run its own checks
@@ -30,7 +30,10 @@ step xcheck_port make xcheck-port THREADS="$threads"
 step layout_checks_port make -k layout-checks-port THREADS="$threads"
 
 # Sign off the top and run its own checks
-step top-signoff signoff run signoff/wmb_top.toml -j "$jobs" "${signoff_flags[@]}"
+# The top that is handed off is the boundary ECO on release 1.0's top, which
+# the build step makes from release 1.0's final database. Release 1.0's own
+# top stands signed off in run 016.
+step top-signoff signoff run signoff/wmb_top_eco.toml -j "$jobs" "${signoff_flags[@]}"
 step scan_shift_top make scan-shift-top THREADS="$threads"
 step xcheck_top make xcheck-top THREADS="$threads"
 step clock_tree_top make clock-tree-top THREADS="$threads"

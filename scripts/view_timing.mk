@@ -18,13 +18,13 @@ VIEW_TIMING_FLAT = $(HIERARCHY_TIMING) SIDE=flat PORTS_OUT=$(abspath $(VIEW_TIMI
 	REFERENCES_OUT=$(abspath $(VIEW_TIMING_DIR))/flat_references_$(1).tsv \
 	BUDGETS_OUT=$(abspath $(VIEW_TIMING_DIR))/flat_budgets_$(1).tsv \
 	PATHS_OUT=$(abspath $(VIEW_TIMING_DIR))/flat_paths_$(1).rpt
-VIEW_TIMING_VIEW = SCOPE=view SIDE=view DESIGN=wmb_top_chip VIEW=$(abspath $(TOP_DIR))/wmb_top_$(1).lib \
-	VIEW_LEF=$(abspath $(TOP_DIR))/wmb_top.lef WRAPPER=$(abspath $(2))/wmb_top_chip_$(1).v \
+VIEW_TIMING_VIEW = SCOPE=view SIDE=view DESIGN=wmb_top_chip VIEW=$(abspath $(TOP_FINAL_DIR))/wmb_top_$(1).lib \
+	VIEW_LEF=$(abspath $(TOP_FINAL_DIR))/wmb_top.lef WRAPPER=$(abspath $(2))/wmb_top_chip_$(1).v \
 	$(call VIEW_TIMING_FLAT_FILES,$(abspath $(VIEW_TIMING_DIR)),$(3)) PORTS_OUT=$(abspath $(2))/view_ports_$(1).tsv \
 	PATHS_OUT=$(abspath $(2))/view_paths_$(1).rpt FLAT_SDC=$(abspath constraints/wmb_top.flat.sdc) $(TOP_TIMING)
 
 # Write the wrapper of one corner's view: $(call view_wrapper,CORNER,FOLDER)
-view_wrapper = python3 scripts/write_view_wrapper.py $(TOP_DIR)/wmb_top_$(1).lib $(2)/wmb_top_chip_$(1).v
+view_wrapper = python3 scripts/write_view_wrapper.py $(TOP_FINAL_DIR)/wmb_top_$(1).lib $(2)/wmb_top_chip_$(1).v
 
 # Both corners
 # Every corner runs even when one fails, so that the tables of both are written.
