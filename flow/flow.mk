@@ -293,6 +293,11 @@ pictures: $(PORT_DIR)/4_place.odb $(TOP_DIR)/4_place.odb
 	$(call draw_layout,$(PORT_DIR)/4_place.def,$(BUILD)/wmb_port.png,$(PORT_DIR)/picture.log)
 	$(call draw_layout,$(TOP_DIR)/4_place.def,$(BUILD)/wmb_top.png,$(TOP_DIR)/picture.log,PORT_LEF=$(abspath $(PORT_DIR))/wmb_port.lef)
 
-pictures-routed: $(PORT_DIR)/8_final.odb $(TOP_DIR)/8_final.odb
+# The routed top is drawn whole and once more with M4 to M9 left out, so that
+# its floorplan shows under the grid.
+TOP_FLOORPLAN_HIDDEN := M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8
+
+pictures-routed: $(PORT_DIR)/8_final.odb $(TOP_FINAL_DIR)/8_final.odb
 	$(call draw_layout,$(PORT_DIR)/8_final.def,$(BUILD)/wmb_port_route.png,$(PORT_DIR)/picture_route.log)
-	$(call draw_layout,$(TOP_DIR)/8_final.def,$(BUILD)/wmb_top_route.png,$(TOP_DIR)/picture_route.log,PORT_LEF=$(abspath $(PORT_DIR))/wmb_port.lef)
+	$(call draw_layout,$(TOP_FINAL_DIR)/8_final.def,$(BUILD)/wmb_top_route.png,$(TOP_FINAL_DIR)/picture_route.log,PORT_LEF=$(abspath $(PORT_DIR))/wmb_port.lef)
+	$(call draw_layout,$(TOP_FINAL_DIR)/8_final.def,$(BUILD)/wmb_top_floorplan.png,$(TOP_FINAL_DIR)/picture_floorplan.log,PORT_LEF=$(abspath $(PORT_DIR))/wmb_port.lef HIDDEN_LAYERS="$(TOP_FLOORPLAN_HIDDEN)")
