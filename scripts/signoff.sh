@@ -11,8 +11,9 @@ threads=${THREADS:-8}
 jobs=${SIGNOFF_JOBS:-$threads}
 
 # Pass further options to both sign-off runs
-# SIGNOFF_FLAGS="--release --record" judges a release by its bars, under which
-# nothing may be open, and writes the figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--release judges a release by its bars, under which nothing may
+# be open, and SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+# The command takes only one of the two in a run.
 read -r -a signoff_flags <<< "${SIGNOFF_FLAGS:-}"
 out=build/signoff-steps
 mkdir -p "$out"
@@ -23,17 +24,21 @@ source scripts/steps.sh
 # Build both levels and the ECO to their hand-off views
 step build make handoff THREADS="$threads"
 
+# Start the top's sign-off beside the rest
+# The top that is handed off is the boundary ECO on release 1.0's top, which
+# the build step makes from release 1.0's final database. Its timing audits
+# trace each of the top's ports by itself, one mode after the other on one
+# thread, for about five hours, so every step that does not read its results
+# runs meanwhile.
+start_step top-signoff signoff run signoff/wmb_top_eco.toml -j "$jobs" "${signoff_flags[@]}"
+
 # Sign off the port and run its own checks
 step port-signoff signoff run signoff/wmb_port.toml -j "$jobs" "${signoff_flags[@]}"
 step scan_shift_port make scan-shift-port THREADS="$threads"
 step xcheck_port make xcheck-port THREADS="$threads"
 step layout_checks_port make -k layout-checks-port THREADS="$threads"
 
-# Sign off the top and run its own checks
-# The top that is handed off is the boundary ECO on release 1.0's top, which
-# the build step makes from release 1.0's final database. Release 1.0's own
-# top stands signed off in run 016.
-step top-signoff signoff run signoff/wmb_top_eco.toml -j "$jobs" "${signoff_flags[@]}"
+# Run the top's own checks
 step scan_shift_top make scan-shift-top THREADS="$threads"
 step xcheck_top make xcheck-top THREADS="$threads"
 step clock_tree_top make clock-tree-top THREADS="$threads"
@@ -42,16 +47,19 @@ step clock_slew_top make clock-slew-top THREADS="$threads"
 step cell_mix_top make cell-mix-top THREADS="$threads"
 step channels_top make channels-top THREADS="$threads"
 step flat_timing make flat-timing THREADS="$threads"
-step ir_drop_top make ir-drop-top THREADS="$threads"
 
 # Build the top again from the port's hand-off views alone, and time its views against flat timing
 step top_from_views make top-from-views THREADS="$threads"
-step views_timing_top make views-timing-top THREADS="$threads"
+step views_timing_top make views-timing-top views-timing-top-TT THREADS="$threads"
 
 # Count both levels' cells on the layouts just built
 step cell_counts make cell-counts THREADS="$threads"
 
 # See every check refuse its bad case
 step checks_refuse make -k scan-shift-fails-port xcheck-fails layout-checks-fail-port layout-checks-fail-top freeze-check-fails cell-counts-fail views-timing-fails-top THREADS="$threads"
+
+# Wait for the top's sign-off, and check its IR drop with the memories at their specified power
+wait_step top-signoff
+step ir_drop_top make ir-drop-top THREADS="$threads"
 
 finish_steps

@@ -6,13 +6,11 @@ open=0
 failures=""
 open_items=""
 
-# Run one step and count it
+# Count one finished step from its exit status and log
 # A step that fails while its name stands in signoff/pending counts as open.
-step() {
-    local name=$1
-    shift
-    echo "$prefix: $name"
-    if "$@" > "$out/$name.log" 2>&1; then
+count_step() {
+    local name=$1 status=$2
+    if [ "$status" -eq 0 ]; then
         # Count a sign-off run that ends open as open
         # The sign-off command exits 0 on SIGNOFF OPEN, where every failure
         # stands on the pending list, so its verdict line decides.
@@ -39,6 +37,37 @@ step() {
         tail -25 "$out/$name.log"
     fi
     grep -E "^SIGNOFF|^(PASS|FAIL) |^(check|floorplan check|  FAIL|\[.*Verdict)|: (PASS|FAIL)" "$out/$name.log" | tail -12
+}
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "$prefix: $name, started $(date -u +%H:%M:%S)"
+    local status=0
+    "$@" > "$out/$name.log" 2>&1 || status=$?
+    echo "$prefix: $name, ended $(date -u +%H:%M:%S)"
+    count_step "$name" "$status"
+}
+
+# Start one step in the background, to be counted by wait_step
+start_step() {
+    local name=$1
+    shift
+    echo "$prefix: $name, started in the background $(date -u +%H:%M:%S)"
+    rm -f "$out/$name.status"
+    { "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.status"; } &
+    eval "background_$(echo "$name" | tr -c 'a-zA-Z0-9_\n' _)=$!"
+}
+
+# Wait for a step started in the background and count it
+# A step whose status was never written counts as failed.
+wait_step() {
+    local name=$1 variable
+    variable="background_$(echo "$name" | tr -c 'a-zA-Z0-9_\n' _)"
+    wait "${!variable}"
+    echo "$prefix: $name, ended $(date -u +%H:%M:%S)"
+    count_step "$name" "$(cat "$out/$name.status" 2>/dev/null || echo 1)"
 }
 
 # Print the count and fail on any step that is not open

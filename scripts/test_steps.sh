@@ -14,12 +14,16 @@ step ends-open cat tests/cases/signoff_open.log
 step ends-pass echo "SIGNOFF PASS wmb_port: 30 passed"
 step fails false
 step fails-open false
+start_step runs-aside cat tests/cases/signoff_open.log
+step passes true
+wait_step runs-aside
 
 # Expect one of each and name the open check
 echo "steps test: $passed passed, $failed failed, $open open, open steps:$open_items"
-if [ "$passed" -eq 1 ] && [ "$failed" -eq 1 ] && [ "$open" -eq 2 ] && [[ $open_items == *"ends-open(slack)"* ]]; then
+if [ "$passed" -eq 2 ] && [ "$failed" -eq 1 ] && [ "$open" -eq 3 ] && [[ $open_items == *"ends-open(slack)"* ]] \
+    && [[ $open_items == *"runs-aside(slack)"* ]]; then
     echo "steps test: PASS"
 else
-    echo "steps test: FAIL, expected 1 passed, 1 failed and 2 open with ends-open(slack)"
+    echo "steps test: FAIL, expected 2 passed, 1 failed and 3 open with ends-open(slack) and runs-aside(slack)"
     exit 1
 fi
