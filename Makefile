@@ -19,6 +19,7 @@ include scripts/checks.mk
 -include scripts/layout_checks.mk
 -include scripts/view_timing.mk
 -include scripts/cell_counts.mk
+-include scripts/handoff_sdc.mk
 -include flow/handoff.mk
 -include model/model.mk
 

@@ -30,11 +30,13 @@ define gather_views
 			sed '1{/^\/\* generated-by:/d}' $(2)/$(1)_$$corner.lib; } > $(HANDOFF)/$(1)/$(1)_$$corner.lib; \
 		cp $(2)/$(3).spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
 	done
-	@cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	@cp $(HANDOFF_SDC_DIR)/$(1)/$(1).func.sdc $(HANDOFF_SDC_DIR)/$(1)/$(1).shift.sdc $(HANDOFF)/$(1)/
 endef
 
 # The top's views come from TOP_FINAL_DIR, the boundary ECO unless named otherwise.
-handoff: $(PORT_DIR)/8_final.gds $(PORT_DIR)/wmb_port.lef $(TOP_FINAL_DIR)/8_final.gds $(TOP_FINAL_DIR)/wmb_top.lef
+# The constraints are the stand-alone copies of scripts/handoff_sdc.mk.
+handoff: $(PORT_DIR)/8_final.gds $(PORT_DIR)/wmb_port.lef $(TOP_FINAL_DIR)/8_final.gds $(TOP_FINAL_DIR)/wmb_top.lef \
+	$(HANDOFF_SDC_DIR)/wmb_port/wmb_port.func.sdc $(HANDOFF_SDC_DIR)/wmb_top/wmb_top.func.sdc
 	$(call gather_views,wmb_port,$(PORT_DIR),7_route)
 	$(call gather_views,wmb_top,$(TOP_FINAL_DIR),7_eco)
 	@cp $(TOP_DIR)/power_bumps.csv $(HANDOFF)/wmb_top/wmb_top.bumps.csv
@@ -54,14 +56,24 @@ views: handoff
 # The top is laid out again in a folder with no port build beside it, reading the port
 # only from the hand-off folder, and its layout, extraction and views must equal the
 # top's own build byte for byte.
+# The boundary ECO is then run on that top, with the port's hand-off netlist
+# and extraction for its flat timing views, and compared in the same way.
 VIEWS_TOP_DIR := $(BUILD)/from_views/wmb_top
+VIEWS_ECO_DIR := $(BUILD)/from_views/wmb_top_eco
+FROM_VIEWS_FILES = 8_final.def 7_eco.spef 8_final.gds wmb_top.lef wmb_top.latency.csv wmb_top.scheduled_skew.csv \
+	$(foreach corner,$(PORT_CORNERS),wmb_top_$(corner).lib)
 
 top-from-views: handoff
-	@$(MAKE) --no-print-directory TOP_DIR=$(VIEWS_TOP_DIR) PORT_VIEWS=$(HANDOFF)/wmb_port \
-		PORT_GDS=$(HANDOFF)/wmb_port/wmb_port.gds $(VIEWS_TOP_DIR)/8_final.gds $(VIEWS_TOP_DIR)/wmb_top.lef
+	@$(MAKE) --no-print-directory TOP_DIR=$(VIEWS_TOP_DIR) ECO_DIR=$(VIEWS_ECO_DIR) PORT_VIEWS=$(HANDOFF)/wmb_port \
+		PORT_GDS=$(HANDOFF)/wmb_port/wmb_port.gds PORT_NETLIST=$(HANDOFF)/wmb_port/wmb_port.v \
+		PORT_SPEF=$(HANDOFF)/wmb_port/wmb_port_SS.spef $(VIEWS_TOP_DIR)/8_final.gds $(VIEWS_TOP_DIR)/wmb_top.lef \
+		$(VIEWS_ECO_DIR)/8_final.gds $(VIEWS_ECO_DIR)/wmb_top.lef
 	@test ! -e $(dir $(VIEWS_TOP_DIR))wmb_port || { echo "from views: FAIL, a port build stands beside the top"; exit 1; }
-	@status=0; for file in synth.v 8_final.def 7_eco.spef 8_final.gds wmb_top.lef wmb_top.latency.csv \
-		wmb_top.scheduled_skew.csv $(foreach corner,$(PORT_CORNERS),wmb_top_$(corner).lib); do \
+	@status=0; for file in synth.v $(FROM_VIEWS_FILES); do \
 		if cmp -s $(TOP_DIR)/$$file $(VIEWS_TOP_DIR)/$$file; then echo "from views: $$file equal"; \
 		else echo "from views: FAIL, $$file differs"; status=1; fi; \
+	done; \
+	for file in $(FROM_VIEWS_FILES); do \
+		if cmp -s $(ECO_DIR)/$$file $(VIEWS_ECO_DIR)/$$file; then echo "from views: ECO $$file equal"; \
+		else echo "from views: FAIL, ECO $$file differs"; status=1; fi; \
 	done; exit $$status

@@ -52,11 +52,14 @@ step flat_timing make flat-timing THREADS="$threads"
 step top_from_views make top-from-views THREADS="$threads"
 step views_timing_top make views-timing-top views-timing-top-TT THREADS="$threads"
 
+# Read the hand-off constraints alone and hold them to the working ones
+step handoff_sdc_check make handoff-sdc-check THREADS="$threads"
+
 # Count both levels' cells on the layouts just built
 step cell_counts make cell-counts THREADS="$threads"
 
 # See every check refuse its bad case
-step checks_refuse make -k scan-shift-fails-port xcheck-fails layout-checks-fail-port layout-checks-fail-top freeze-check-fails cell-counts-fail views-timing-fails-top THREADS="$threads"
+step checks_refuse make -k scan-shift-fails-port xcheck-fails layout-checks-fail-port layout-checks-fail-top freeze-check-fails cell-counts-fail views-timing-fails-top handoff-sdc-fails THREADS="$threads"
 
 # Wait for the top's sign-off, and check its IR drop with the memories at their specified power
 wait_step top-signoff
