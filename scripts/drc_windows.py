@@ -136,7 +136,9 @@ if blocks:
 # Find the windows of the cells that an ECO added or moved
 if args.start_def:
     start_die, start = read_def(args.start_def)
-    changed = [name for name, place in components.items() if start.get(name) != place]
+    # Fill is placed anew after any change, so only the other cells count
+    changed = [name for name, place in components.items()
+               if start.get(name) != place and not place[0].startswith("FILLER")]
     changed_tiles = {}
     for name in changed:
         master, x, y, orient = components[name]
