@@ -10,13 +10,18 @@ pending_file=tests/cases/steps_pending
 source scripts/steps.sh
 
 # Run one step of each kind
-step ends-open cat tests/cases/signoff_open.log
-step ends-pass echo "SIGNOFF PASS wmb_port: 30 passed"
-step fails false
-step fails-open false
-start_step runs-aside cat tests/cases/signoff_open.log
-step passes true
-wait_step runs-aside
+# Their own lines are indented, so that no line of this test's log reads as a
+# verdict of the sign-off command to the counter that runs the test.
+{
+    step ends-open cat tests/cases/signoff_open.log
+    step ends-pass echo "SIGNOFF PASS wmb_port: 30 passed"
+    step fails false
+    step fails-open false
+    start_step runs-aside cat tests/cases/signoff_open.log
+    step passes true
+    wait_step runs-aside
+} > "$out/steps.txt"
+sed 's/^/  /' "$out/steps.txt"
 
 # Expect one of each and name the open check
 echo "steps test: $passed passed, $failed failed, $open open, open steps:$open_items"
