@@ -132,7 +132,7 @@ cell-mix-top:
 # analysis sign-off runs; the router's own gave other figures on the same
 # inputs (see tools/README.rst).
 SIGNOFF_OUT ?= build/signoff
-TOP_SIGNOFF_NAME ?= wmb_top_eco
+TOP_SIGNOFF_NAME ?= wmb_top
 TOP_IR_DROP = SCOPE=top DEF=$(abspath $(TOP_FINAL_DIR))/8_final.def PORT_LEF=$(abspath $(PORT_DIR))/wmb_port.lef \
 	CHECK_DIR=$(abspath $(TOP_CHECKS)) \
 	INSTANCE_POWER=$(abspath $(SIGNOFF_OUT))/$(TOP_SIGNOFF_NAME)/power/instances.tsv \

@@ -2,6 +2,11 @@ include = ["signoff/wmb_top.limits.toml", "signoff/wmb_top.power.toml", "signoff
 design = "design.json"
 patience = 4
 
+# The top level, named as the limits name it
+# Its figures are recorded as the top's, so that the record holds the ECO to
+# release 1.0's within the record's 2 %.
+name = "wmb_top"
+
 # Boundary ECO on release 1.0's top
 [files]
 synth = "build/wmb_top/synth.v"
