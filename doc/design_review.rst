@@ -270,3 +270,53 @@ These faults were found while the design was taken to sign-off at both levels. T
      - A ``MERGED`` line issues no write while any snoop is in the tracker, compared or not. A snoop reaches the tracker two cycles after it arrives, and a line's data takes four to merge and issue, so every snoop that arrives before a line's data holds that line's write. The head snoop itself waits only for H2D data, a line in the decision stage or credits, none of which waits for a merged write, so no deadlock follows. Full lines (``ItoMWr``) are not held.
      - ``wmb_top_tb +test=reset +seed=6``. The host protocol model takes each address's snoop on its own, without the block's queue, so it does not reach this case
 
+
+Findings of the hand-off review
+-------------------------------
+
+Release 1.0's hand-off was read as the chip's integrator reads it, and these faults were found. A major finding leaves a hand-off view wrong by more than its own check allows. The fixes went into release 1.1, whose top is a scripted ECO on release 1.0's routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-6
+     - The hand-off constraints of both levels source the sign-off command's helper by its install path and find the reference register of the host, ring and scan budgets at run time, so they do not read in a timer without that install.
+     - serious
+     - ``make handoff`` writes stand-alone copies of both levels' constraints (``scripts/write_handoff_sdc.tcl``). Each budget counts from the clock pin of a named register, chosen from one session a corner at SS, TT and FF as the register that stays closest to each corner's register nearest the mean arrival, and a comment gives its arrivals. The working constraints keep the helper.
+     - ``make handoff-sdc-check`` at SS and FF in both modes, with the sign-off install hidden from the timer, and ``make handoff-sdc-fails`` (run 017)
+   * - RV-7
+     - The top's Liberty views were 7.1 ps more pessimistic than flat timing on host input setup at SS and 5.6 ps on ring output setup, against 5.0 ps. A view lumps the routed net from an input pin to its first cell into one pin capacitance (up to 18.7 fF, with the first cell 81 um from its pin), and the port's own view, inside the top's, added 3.2 ps on the ring outputs.
+     - major
+     - The boundary ECO puts a buffer at each host and ring data pin whose first or last cell stood more than 9 um away (115 host inputs), and the top's timing views are written from both levels' netlists and extractions. The worst difference is now 4.4 ps (host output setup at SS, as before).
+     - ``make views-timing-top`` and ``views-timing-top-TT``, passing at SS, TT and FF (run 017)
+   * - RV-8
+     - A sign-off run that ends SIGNOFF OPEN exits 0, and ``make signoff`` counted it as passed.
+     - minor
+     - The step counter reads the run's verdict line and counts SIGNOFF OPEN as open, naming the open checks.
+     - ``scripts/test_steps.sh`` in CI, which fails with the old counter
+   * - RV-9
+     - The committed abstracts began with the router's own generated-by line.
+     - minor
+     - ``make handoff`` writes the abstract and the timing views under a header that names it and ``make views`` as their generators.
+     - sign-off's ``rebuilt`` check on the committed views (run 017)
+   * - RV-10
+     - The README's picture of the routed top was covered by the M8 and M9 mesh, so the floorplan did not show.
+     - minor
+     - ``make pictures-routed`` also draws the top with M4 to M9 left out, and the README shows that picture. The full picture stays in ``runs/images/``.
+     - README, run 017
+   * - RV-11
+     - No run record after run 001 showed a path.
+     - minor
+     - ``scripts/worst_paths.py`` prints the worst setup and hold path of each group at SS and FF from sign-off's own reports, and the run records give them.
+     - runs 017 and later
+   * - RV-12
+     - Sign-off's DRC draw favours windows with many signal wires, so the windows over the ports, where the top routes no signal, are seldom drawn, and 576 of the top's windows had not been drawn.
+     - minor
+     - ``scripts/drc_windows.py`` maps the windows drawn. The port's check was drawn with further seeds, and the top's with further seeds on the ECO's layout until every changed cell's window was drawn.
+     - run 017

@@ -305,6 +305,8 @@ Timing at the boundary
 
 Every minimum delay is 0 ps, and the resets have no hold check, because each goes straight into a two-flop synchronizer. The budgets assume a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on every output. The timing views are written without the driving cell, so your own drivers and loads apply.
 
+Every host and ring data pin has its first or last cell within 9 um of it, centre to centre, so the net between the pin and the block's buffer is short and a view's pin capacitance is close to what your driver sees. The rows begin 2.16 um inside the die, and the ring outputs, which stand below the first row of the spine at the west edge, have their buffers 6 to 9 um away. The release 1.1 top gained 115 such buffers (``BUFx4f_ASAP7_75t_L``) at the host inputs whose first cell stood up to 81 um away, so the largest host input capacitance in the SS view fell from 18.7 fF to 2.7 fF. The clock pins keep their trees as release 1.0 built them: ``core_clk`` presents 11.7 fF and ``ring_clk`` 10.5 fF.
+
 You must take every reset input as asynchronous at the chip and set no timing check on it against a clock. The block bounds each reset from its pin to its synchronizer with a maximum delay that ignores clock latency. A Liberty view can't carry that exception, so the reset arcs of the views show the capture latency as a negative setup time and mean nothing at the chip.
 
 Every output of the block is driven from a flip-flop, except ``scan_out``, whose chains 0 to 31 leave through an AND gate with ``scan_en`` and are low outside shift. The block's timing views carry the arcs of both modes, and its constraints tie the other mode's clocks and scan pins low in each mode (see Scan), so a toggling pin there is not timed.
@@ -467,7 +469,7 @@ Every routed offset lies within 20 ps of its plan and under the 150 ps limit. Th
 Open items and limits
 ---------------------
 
-Release 1.0 is signed off: from a clean checkout, the sign-off command under its release bars gives SIGNOFF PASS on ``wmb_port`` and ``wmb_top`` (run 016). The table collects every known limit and miss. The sign-off pending list holds one row of the project's own, the views' timing at SS and TT.
+Release 1.0 is signed off: from a clean checkout, the sign-off command under its release bars gives SIGNOFF PASS on ``wmb_port`` and ``wmb_top`` (run 016). Release 1.1 hands off the boundary ECO on release 1.0's top (run 017). The table collects every known limit and miss. The sign-off pending list is empty.
 
 .. list-table::
    :header-rows: 1
@@ -477,14 +479,14 @@ Release 1.0 is signed off: from a clean checkout, the sign-off command under its
      - Figure or state
      - Where it stands
    * - timing views against flat timing
-     - within 5.0 ps at FF. At SS the views are 7.1 ps more pessimistic on host input setup and 5.6 ps on ring output setup, at TT 6.6 ps on host input setup (run 015)
-     - open (see Hand-off views)
+     - within 5.0 ps at SS, TT and FF for every group of pins. The largest difference is 4.4 ps on host output setup at SS (run 017)
+     - closed (see Hand-off views)
    * - DRC coverage
-     - the deck runs on a sample of windows. At the top 14 draws of 303 windows checked 936 of the 1,512, with 0 violations, and 576 have not been drawn (run 016). The port's run covers 36 of 117
+     - the deck runs on a sample of windows. On release 1.1's top, 5 draws checked 605 of the 1,512 windows with 0 violations, among them every window of the ECO's changed cells, and 907 have not been drawn, 610 of them over the ports (run 017). The port's own check drew 90 of its 117 windows in 11 draws (run 017). Release 1.0's 14 draws checked 936 of the top's windows (run 016)
      - passed on the windows drawn
    * - ``make signoff`` end to end
-     - run once from a clean checkout of release 1.0 under the release bars: "18 passed, 0 failed, 1 open", the open step being the views' timing (run 016)
-     - closed but for the views' timing
+     - run once from a clean checkout of release 1.0 under the release bars (run 016). Release 1.1's run from a clean checkout has not been made yet. The top's sign-off run spends hours in two timing audits that trace each of its 2,392 signal ports by itself on one thread, and with other work beside it the second audit waited for the first, so that run takes six to seven hours (run 017)
+     - open for release 1.1
    * - spine height (design review DR-30)
      - 84.24 um against the planned 40 to 70 um, because synthesis merges the line selection at the spine's east end. The die is 24 um taller than planned
      - not changed in this release
@@ -532,13 +534,13 @@ Hand-off views
    * - ``LEVEL.lef``
      - the abstract, with pins, obstructions and supply pins
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - timing views, each written in a session with only its own corner loaded, from the routed database and its extraction, and from constraints without a driving cell. They carry the arcs of both modes
+     - timing views, each written in a session with only its own corner loaded, from constraints without a driving cell. They carry the arcs of both modes. The port's come from its routed database and extraction. The top's come from both levels' netlists and extractions, so that no view of the port stands inside them
    * - ``LEVEL.v``
      - the final netlist with the scan chains
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - the routed extraction for each corner. The kit gives one extraction rule set, so the three files are equal, and the corners differ only in the timing of the cells and macros
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the constraints of the two modes. They take the reference register of the host, ring and scan budgets from a helper of the sign-off command (``at_mean_arrival``). Without that helper, count those budgets from the clock pin plus the mean register latency of ``wmb_top.latency.csv``
+     - the constraints of the two modes, which stand alone (see Hand-off constraints below)
    * - ``LEVEL.scheduled_skew.csv``
      - every scheduled clock pin with its planned offset at SS and FF, its routed offset at SS, TT and FF, and its reason
    * - ``LEVEL.latency.csv``
@@ -548,11 +550,72 @@ Hand-off views
    * - ``wmb_top.supply_pins.csv``, top only
      - the supply pin map, every VDD and VSS pin shape of the abstract with its layer and rectangle
 
-The text views (abstracts and tables) are also committed in ``views/``, and sign-off compares them with each new build. The top's own build reads the port only through the abstract, the timing views, ``wmb_port.latency.csv`` and the GDS, and its synthesis takes only the port's module header from the RTL, as a black box. ``make top-from-views`` builds it again from ``build/handoff/wmb_port/`` alone.
+The text views (abstracts and tables) are also committed in ``views/``, and sign-off compares them with each new build. The top's own build reads the port only through the abstract, the timing views, ``wmb_port.latency.csv`` and the GDS, and its synthesis takes only the port's module header from the RTL, as a black box. The top's flat timing views also read the port's netlist and extraction. ``make top-from-views`` builds release 1.0's top and the boundary ECO again from ``build/handoff/wmb_port/`` alone.
 
-The views were timed against flat timing of both levels' netlists and extractions at the top's pins, with the same budgets, counted from the same reference arrivals, and without the reconvergence credit that flat timing takes between a boundary register and the reference register on the block's own tree, since a register of yours shares no clock path with the block below its pin. At FF every group of pins agrees within 5.0 ps. At SS the views are 7.1 ps more pessimistic on host input setup and 5.6 ps on ring output setup, and at TT 6.6 ps on host input setup, against the check's 5.0 ps. A view gives each input its routed net as one lumped pin capacitance, which your driver sees whole, and the port's own view adds 3.2 ps on the ring outputs. Every other group agrees within 5.0 ps at each corner, and every difference is on the pessimistic side.
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Worst slack at the top's pins, flat timing against the views, SS (views of run 014's layout)
+The hand-off constraints read in any SDC timer without other files. The host, ring and scan budgets count from the clock pin of one named register of the block, by ``-reference_pin``, and a comment above each group names the register, its early and late clock arrival at SS, TT and FF, and the mean arrival of the clock's registers that it stands for. The register nearest the mean differs from corner to corner, so the one written is the register that stays closest to each corner's nearest one. It lies within 0.76 ps of them at every corner (the top's ``scan_clk``), and within 0.32 ps in the port. The rest of each file equals the working constraints, without the ``source`` line.
+
+The block's working constraints in ``constraints/`` find that register when they are read, with the sign-off command's helper, as its documentation prescribes. ``make handoff-sdc-check`` times each level's hand-off netlist and SPEF at SS and FF twice, once with the working constraints and the helper, and once with the hand-off file in a plain timer that cannot see the sign-off install. The hand-off file must read without a warning, and every group of pins must keep its worst setup and hold slack within 1.0 ps.
+
+.. list-table:: Reference registers of the hand-off constraints, clock arrival early to late in ps (release 1.1, run 017)
+   :header-rows: 1
+   :widths: 13 10 33 15 15 14
+
+   * - Level, mode
+     - Clock
+     - Register (clock pin ``CLK``)
+     - SS
+     - TT
+     - FF
+   * - port, func
+     - ``core_clk``
+     - ``u_evict.queue_entry[56][5]$_DFFE_PP_``
+     - 215.8 to 259.3
+     - 155.6 to 185.1
+     - 123.0 to 144.8
+   * - port, func
+     - ``ring_clk``
+     - ``u_ring_node.held_addr[3]$_DFFE_PP_``
+     - 222.1 to 260.0
+     - 163.1 to 189.6
+     - 128.7 to 148.7
+   * - port, shift
+     - ``scan_clk``
+     - ``u_evict.line_data[467]$_DFFE_PP_``
+     - 233.2 to 277.2
+     - 167.3 to 197.0
+     - 132.0 to 154.0
+   * - top, func
+     - ``core_clk``
+     - ``u_tracker.entry_store[11].entry_mask[34]$_DFF_P_``
+     - 458.6 to 529.9
+     - 334.4 to 384.7
+     - 263.6 to 301.9
+   * - top, func
+     - ``ring_clk``
+     - ``u_ring_node.response_data[25]$_DFFE_PP_``
+     - 386.1 to 443.9
+     - 282.8 to 323.9
+     - 223.0 to 254.1
+   * - top, shift
+     - ``scan_clk``
+     - ``u_host_if.d2h_data_data[225]$_DFF_P_``
+     - 471.7 to 545.0
+     - 354.7 to 407.9
+     - 288.4 to 330.6
+
+If you time the block by its Liberty views, where these registers are not visible, count the same budgets from the clock pin plus the midpoint of the register's early and late arrival at your corner, as the table gives it. Note that ``LEVEL.latency.csv`` gives a lower mean latency than these midpoints (the top's ``core_clk`` 469.3 ps at SS against 494.3 ps, the port's 228.6 ps against 237.6 ps). The two sessions count their registers differently, and the difference has not been traced yet, so take the budgets from the table above.
+
+In release 1.1's check the largest difference of any group was 0.3 ps in the port and 0.7 ps in the top (``func`` at FF and ``shift`` at SS). The ports that case analysis holds in a mode, and the unread ``h2d_req_opcode`` inputs, start no path and are left out on both sides.
+
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's views were timed against flat timing of both levels' netlists and extractions at the top's pins, with the same budgets, counted from the same reference arrivals, and without the reconvergence credit that flat timing takes between a boundary register and the reference register on the block's own tree, since a register of yours shares no clock path with the block below its pin. Every group of pins agrees within 5.0 ps at SS, TT and FF. The largest difference is 4.4 ps on host output setup at SS, where the view is the more pessimistic. Its paths were not traced. The ``core_clk`` pin still carries its routed net to the root of the block's tree as one capacitance in the view (11.7 fF), which your clock driver sees whole, because the clock tree was kept as release 1.0 built it.
+
+.. list-table:: Worst slack at the top's pins, flat timing against the views, SS (release 1.1's layout, run 017)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -562,20 +625,20 @@ The views were timed against flat timing of both levels' netlists and extraction
      - Hold, flat
      - Hold, view
    * - host inputs
-     - 75.0 ps
-     - 67.9 ps
-     - 65.7 ps
-     - 66.3 ps
+     - 78.8 ps
+     - 79.5 ps
+     - 58.5 ps
+     - 55.4 ps
    * - host outputs
-     - 227.5 ps
-     - 223.2 ps
-     - 69.0 ps
-     - 69.0 ps
+     - 230.2 ps
+     - 225.8 ps
+     - 69.7 ps
+     - 69.7 ps
    * - channel inputs
      - 589.4 ps
-     - 588.5 ps
+     - 588.8 ps
      - 147.0 ps
-     - 143.7 ps
+     - 144.3 ps
    * - ring inputs
      - 3,385.5 ps
      - 3,385.5 ps
@@ -583,18 +646,18 @@ The views were timed against flat timing of both levels' netlists and extraction
      - 198.8 ps
    * - ring outputs
      - 3,397.2 ps
-     - 3,391.6 ps
+     - 3,393.7 ps
      - 530.8 ps
      - 530.6 ps
    * - scan inputs, shift
      - 3,607.5 ps
-     - 3,605.7 ps
+     - 3,605.9 ps
      - 89.1 ps
-     - 86.3 ps
+     - 86.7 ps
    * - scan outputs, shift
      - 3,522.8 ps
-     - 3,518.1 ps
+     - 3,519.9 ps
      - 162.2 ps
-     - 159.9 ps
+     - 160.2 ps
 
 The macro timing rests on a typical-only view with a 10 % derate, so every figure in the Liberty views that involves a macro is an estimate.

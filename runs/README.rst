@@ -207,5 +207,59 @@ Each run that decided something has a short record beside this page. The layout 
      - 0 router violations
      - pass, 936 of 1,512 windows in 14 draws
      - 9,554.1
+   * - 017
+     - wmb_port
+     - d78d50a
+     - whole sign-off run: SIGNOFF PASS, with the rebuilt hand-off views
+     - +59.8 at sign-off
+     - 0
+     - +8.6 at sign-off
+     - 0 router violations
+     - pass, 90 of 117 windows in 11 draws
+     - 3,565.3
+   * - 017
+     - wmb_top (boundary ECO)
+     - d78d50a
+     - GDS by the boundary ECO on run 014's top; whole sign-off run not ended, 24 checks passed
+     - +73.4 at sign-off (flat +60.5)
+     - 0
+     - +10.1 at sign-off (flat +9.0 at FF)
+     - 0 router violations
+     - pass, 605 of 1,512 windows in 5 draws
+     - 9,567.5
 
-All setup figures up to run 004 are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Runs 005 to 016 are timed on the built tree and extracted routes, in both modes at SS and FF. The top's cell area counts its own cells, not the ports or the macros. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
+All setup figures up to run 004 are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Runs 005 to 017 are timed on the built tree and extracted routes, in both modes at SS and FF. The top's cell area counts its own cells, not the ports or the macros. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
+
+Review findings
+---------------
+
+The findings of the review of release 1.0's hand-off stand in the design review, section Findings of the hand-off review, and these runs cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Finding
+     - Subject
+     - Run
+   * - RV-6
+     - hand-off constraints that stand alone
+     - 017 (``make handoff-sdc-check``, ``make handoff-sdc-fails``)
+   * - RV-7
+     - the top's timing views against flat timing
+     - 017 (boundary ECO, views from both levels' netlists, ``make views-timing-top`` and ``views-timing-top-TT``)
+   * - RV-8
+     - the verdict of ``make signoff`` on SIGNOFF OPEN
+     - CI's ``steps-count`` step from commit c6a840f on
+   * - RV-9
+     - the router's line in the committed views
+     - 017 (``rebuilt``, 6 of 6)
+   * - RV-10
+     - the README's picture of the routed top
+     - 017 (``images/wmb_top_floorplan.png``)
+   * - RV-11
+     - worst paths in the run records
+     - 017 (``scripts/worst_paths.py``)
+   * - RV-12
+     - DRC coverage of the top and the port
+     - 017 (port 11 draws, top 5 draws on the ECO)
