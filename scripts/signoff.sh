@@ -27,9 +27,8 @@ step build make handoff THREADS="$threads"
 # Start the top's sign-off beside the rest
 # The top that is handed off is the boundary ECO on release 1.0's top, which
 # the build step makes from release 1.0's final database. Its timing audits
-# trace each of the top's ports by itself, one mode after the other on one
-# thread, for about five hours, so every step that does not read its results
-# runs meanwhile.
+# trace each of the top's ports by itself on one thread for hours, so every
+# step that does not read its results runs meanwhile.
 start_step top-signoff signoff run signoff/wmb_top_eco.toml -j "$jobs" "${signoff_flags[@]}"
 
 # Sign off the port and run its own checks
@@ -59,10 +58,12 @@ step handoff_sdc_check make handoff-sdc-check THREADS="$threads"
 step cell_counts make cell-counts THREADS="$threads"
 
 # See every check refuse its bad case
-step checks_refuse make -k scan-shift-fails-port xcheck-fails layout-checks-fail-port layout-checks-fail-top freeze-check-fails cell-counts-fail views-timing-fails-top handoff-sdc-fails THREADS="$threads"
+step checks_refuse make -k scan-shift-fails-port xcheck-fails layout-checks-fail-port freeze-check-fails cell-counts-fail views-timing-fails-top handoff-sdc-fails THREADS="$threads"
 
 # Wait for the top's sign-off, and check its IR drop with the memories at their specified power
+# The top's bad cases include one of the IR check, which reads the same power.
 wait_step top-signoff
 step ir_drop_top make ir-drop-top THREADS="$threads"
+step checks_refuse_top make -k layout-checks-fail-top THREADS="$threads"
 
 finish_steps
