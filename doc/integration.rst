@@ -485,7 +485,7 @@ Release 1.0 is signed off: from a clean checkout, the sign-off command under its
      - the deck runs on a sample of windows. On release 1.1's top, 5 draws checked 605 of the 1,512 windows with 0 violations, among them every window of the ECO's changed cells, and 907 have not been drawn, 610 of them over the ports (run 017). The port's own check drew 90 of its 117 windows in 11 draws (run 017). Release 1.0's 14 draws checked 936 of the top's windows (run 016)
      - passed on the windows drawn
    * - ``make signoff`` end to end
-     - run once from a clean checkout of release 1.0 under the release bars (run 016). Release 1.1's run from a clean checkout has not been made yet. The top's sign-off run spends hours in two timing audits that trace each of its 2,392 signal ports by itself on one thread, and with other work beside it the second audit waited for the first, so that run takes six to seven hours (run 017)
+     - run once from a clean checkout of release 1.0 under the release bars (run 016). Release 1.1's run from a clean checkout has not been made yet. The top's sign-off run spends hours in two timing audits that trace each of its 2,392 signal ports by itself on one thread, and with other work beside it the second audit waited for the first, so that run takes five to seven hours (run 017)
      - open for release 1.1
    * - spine height (design review DR-30)
      - 84.24 um against the planned 40 to 70 um, because synthesis merges the line selection at the spine's east end. The die is 24 um taller than planned

@@ -236,7 +236,7 @@ The ECO's first whole run (``signoff run signoff/wmb_top_eco.toml -j 12 --record
    PASS  corners      11 of 11 items passed, 3892 s
    PASS  power        13 of 13 items passed, 10359 s
 
-The ECO's worst setup and hold on sign-off's timer equal release 1.0's, +73.4 ps and +10.1 ps (below). The run had not ended when this record was written: ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``ir``, ``routing``, ``levels``, ``goals``, ``faults`` and ``record`` had not reported, and the run wrote no figures to ``runs/signoff.csv``.
+The ECO's worst setup and hold on sign-off's timer equal release 1.0's, +73.4 ps and +10.1 ps (below). The run was stopped at 22:35, 4 h 30 min in, with its functional audit four fifths done, so that this record could land: ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``ir``, ``routing``, ``levels``, ``goals``, ``faults`` and ``record`` had not reported, and the run wrote no figures to ``runs/signoff.csv``.
 
 The configuration had the name of its file in that run. A run with ``--only size,record`` then refused it, because ``runs/signoff.csv`` has no row of that name, and a release run cannot write one. The configuration is now named ``wmb_top``, as the limits name the level, so that the record check holds the ECO to release 1.0's recorded figures of the top within its 2 %:
 
@@ -266,10 +266,10 @@ After the first hour, the run works almost only on two timing audits, one a mode
      - about 24 ports a minute before the exceptions and 40 after, on one core
    * - ``func``
      - 20:57
-     - not ended at 22:02, with 2,324 ports traced before the exceptions and 130 after
-     - about 23 ports a minute while the DRC draws, the CI and other checks ran beside it, and 57 once they had ended, on one core
+     - not ended when the run was stopped at 22:35, with 2,324 ports traced before the exceptions and 1,868 after
+     - 23 to 115 ports a minute, changing with the other work beside it, on one core
 
-The port's whole run started its two audits together (17:55:25 and 17:55:26), and each traced its 867 ports in about 4 minutes. The top's run started the functional audit only once the shift audit had ended, while the DRC draws, the hand-off constraints and the project's checks ran beside it and the machine had 15 to 18 GB free, so the command seems to hold a second large session back while memory is short. The other checks that read timing wait for the audits: ``power`` reported only after the shift audit, at 2 h 53 min. Run one after the other at these rates, the audits take four to five hours and a whole top run six to seven. Run 016's whole top run, with fewer jobs beside it, took 3 h 43 min, and its log did not show whether its audits overlapped.
+The port's whole run started its two audits together (17:55:25 and 17:55:26), and each traced its 867 ports in about 4 minutes. The top's run started the functional audit only once the shift audit had ended, while the DRC draws, the hand-off constraints and the project's checks ran beside it and the machine had 15 to 18 GB free, so the command seems to hold a second large session back while memory is short. The other checks that read timing wait for the audits: ``power`` reported only after the shift audit, at 2 h 53 min. Run one after the other at the rates of this run, the audits take three to five hours and a whole top run five to seven. Run 008 saw the same: one query a port, about 40 ports a minute. Run 016's whole top run, with fewer jobs beside it, took 3 h 43 min, and its log did not show whether its audits overlapped.
 
 ``make signoff`` therefore now starts the top's run right after the build and runs every step that does not read its results beside it. Those steps are small next to the audits, but the DRC draws and other sign-off runs are not: release 1.1's run has to start first thing in a session with nothing else large beside it.
 
@@ -351,7 +351,7 @@ The port's check was drawn eleven times, the whole run and seeds 2 to 11, each w
 
 The port's windows hold what lies under the top's grid over the eight ports, so these draws cover those windows of the top too.
 
-The top's check was drawn on the ECO's layout by the whole run and seeds 2 to 5. Seeds 6 and 7 were stopped unfinished, to leave memory for the CI and ``make top-from-views``. The windows that each draw added were 303, 118, 69, 66 and 49, the same counts as the first five draws of run 016 on release 1.0's layout, which differs only at the 287 changed cells, so the draws pick the same windows. After five draws 605 of the 1,512 windows were drawn, and 610 of the 907 not drawn lie over the ports ('o'), where the top routes no signal. The other 297 lie in the channels between the ports (columns 8, 17 and 26), in the edge strips (rows 0 and 35), in the east column above and below the spine, and at the spine's west end. The spine (rows 13 to 22) is drawn almost whole. Run 016's 576 windows left after 14 draws lie among these:
+The top's check was drawn on the ECO's layout by the whole run and seeds 2 to 5. Seeds 6 and 7 were started twice and stopped unfinished both times, first to leave memory for the CI and ``make top-from-views`` and then to land this record. The windows that each draw added were 303, 118, 69, 66 and 49, the same counts as the first five draws of run 016 on release 1.0's layout, which differs only at the 287 changed cells, so the draws pick the same windows. After five draws 605 of the 1,512 windows were drawn, and 610 of the 907 not drawn lie over the ports ('o'), where the top routes no signal. The other 297 lie in the channels between the ports (columns 8, 17 and 26), in the edge strips (rows 0 and 35), in the east column above and below the spine, and at the spine's west end. The spine (rows 13 to 22) is drawn almost whole. Run 016's 576 windows left after 14 draws lie among these:
 
 .. code-block:: text
 
@@ -404,7 +404,7 @@ Every one of the ECO's 115 buffers and 172 moved cells lies in ten windows at th
 Not checked
 -----------
 
-- Release 1.1's ``make signoff`` from a clean checkout has not been run. The ECO's whole sign-off run had not ended when this record was written, so its ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``ir``, ``routing``, ``levels``, ``goals``, ``faults`` and ``record`` checks have not reported on the ECO, and the run wrote no figures to ``runs/signoff.csv``.
+- Release 1.1's ``make signoff`` from a clean checkout has not been run. The ECO's whole sign-off run was stopped before its end, so its ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``ir``, ``routing``, ``levels``, ``goals``, ``faults`` and ``record`` checks have not reported on the ECO, and the run wrote no figures to ``runs/signoff.csv``.
 - The top's DRC draws of seeds 6 to 14 were not made on the ECO's layout (6 and 7 were stopped unfinished), so the 576 windows that run 016 left are placed only as lying among the 907 not drawn after five draws.
 - The hand-off constraints' check reads the level's netlist with the layout abstracts in OpenROAD for its working side, as sign-off does, and in a plain OpenSTA session for the hand-off side. The two sessions were not run in the other tool.
 - ``LEVEL.latency.csv`` gives a lower mean register latency than the hand-off constraints' reference arrivals (the top's ``core_clk`` 469.3 ps at SS against a midpoint of 494.3 ps, the port's 228.6 ps against 237.6 ps). The two sessions count their registers differently, and the difference has not been traced.

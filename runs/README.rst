@@ -220,7 +220,7 @@ Each run that decided something has a short record beside this page. The layout 
    * - 017
      - wmb_top (boundary ECO)
      - d78d50a
-     - GDS by the boundary ECO on run 014's top; whole sign-off run not ended, 24 checks passed
+     - GDS by the boundary ECO on run 014's top; whole sign-off run stopped before its end, 24 checks passed
      - +73.4 at sign-off (flat +60.5)
      - 0
      - +10.1 at sign-off (flat +9.0 at FF)
