@@ -170,10 +170,10 @@ The fixes of the second round changed the architecture, so the changed design wa
      - The arbiter reserves a buffer line, and for a partial line a tracker entry, at the grant.
      - ``wmb_top_tb +test=credit``, every buffer line in use
    * - DR-25
-     - Every write holds its buffer line until the host completes it, so the sustained rate is at most 64 lines per completion time, and one line per cycle needs completion within 64 core cycles.
+     - Every write holds its buffer line until the host completes it, so the sustained rate is at most 64 lines per completion time plus 7 cycles, and one line per cycle needs completion within 57 core cycles.
      - serious
      - None in this release. The limit is stated in the Interface chapter, section Buffer lines, and in the integration notes, and the throughput figure is measured with a controller that completes writes within that time. A table of pending writes without their data, with the controller forwarding a pending write's data, is the change to make if the chip's host is slower.
-     - ``wmb_top_tb +test=workload``, figure ``d2h_gbps`` with a controller that completes writes within 64 core cycles
+     - ``wmb_top_tb +test=workload``, figure ``d2h_gbps`` with a controller that completes writes within 57 core cycles
    * - DR-26
      - A beat one cycle behind the beat that fills line A still hits A's slot and writes the merge row as it is read out. A beat two cycles behind ORs onto the full row and queues the line a second time, after which the slot's next occupant leaves as a false full line.
      - serious

@@ -58,7 +58,7 @@ The host port is the transaction interface of the controller, not the link itsel
    * - snoop data
      - free the credit of snoop data without waiting for any write pull
    * - write completion
-     - report the completion of every write with ``GO_WritePull`` or ``GO_WritePull_Drop``, within 64 core cycles of its issue for the full rate (below). The block keeps the line, and answers snoops to its address, until then
+     - report the completion of every write with ``GO_WritePull`` or ``GO_WritePull_Drop``, within 57 core cycles of its issue for the full rate (below). The block keeps the line, and answers snoops to its address, until then
    * - void
      - keep a write's data from reaching memory once ``d2h_rsp_void`` is asserted with its CQID, from the cycle of the snoop response. If the data has already been pulled, it ignores the void
    * - order
@@ -72,7 +72,7 @@ The host port is the transaction interface of the controller, not the link itsel
 
 The block returns its own H2D credits one per cycle from the fourth ``core_clk`` edge after ``core_rst_n`` is sampled high. It returns 4 snoop credits, 4 response credits and 2 data credits, and later a credit for each slot that it frees, at most one per cycle on each channel.
 
-Every buffer line is held from its grant until its write completes, so the sustained write rate is at most 64 lines per completion time (Interface chapter, section Buffer lines). One line per core cycle (54.4 GB/s) needs the controller to complete every write within 64 core cycles (75 ns) of its issue. With a longer completion time the rate falls in proportion. The top bench gives 54.40 GB/s for every seed from 1 to 12 with a controller that meets this (run 014). Design review DR-25 records the limit and makes no change in this release. If your host completes writes more slowly, the change to make is a table of pending writes without their data, from which the controller forwards a pending write's data.
+Every buffer line is held from its grant until its write completes, so the sustained write rate depends on the controller's completion time (Interface chapter, section Buffer lines). One line per core cycle (54.4 GB/s) needs the controller to complete every write within 57 core cycles (67 ns) of its issue. A longer completion time of C core cycles gives 64/(C + 7) lines per cycle. The top bench gives 54.40 GB/s for every seed from 1 to 12 with a controller that meets this (run 014). Design review DR-25 records the limit and makes no change in this release. If your host completes writes more slowly, the change to make is a table of pending writes without their data, from which the controller forwards a pending write's data.
 
 Credits, opcodes and the outcome of every meeting of two requests on one address are given in the Interface chapter, sections Host messages and Ordering on one address or resource.
 
@@ -491,7 +491,7 @@ Release 1.0 is signed off: from a clean checkout, the sign-off command under its
      - 84.24 um against the planned 40 to 70 um, because synthesis merges the line selection at the spine's east end. The die is 24 um taller than planned
      - not changed in this release
    * - write completion (design review DR-25)
-     - one line per core cycle needs every write completed within 64 core cycles (75 ns) of its issue
+     - one line per core cycle needs every write completed within 57 core cycles (67 ns) of its issue
      - not changed in this release. The controller must meet it (see CXL.cache controller)
    * - register-file timing
      - typical-only view with a 10 % derate. Every timing figure that involves a register file is an estimate

@@ -304,7 +304,7 @@ The port holds a line on ``line_*`` until it is taken. A line is taken at a risi
 Timeout eviction
 ----------------
 
-A line that has taken no beat for ``TIMEOUT`` core cycles is evicted as a partial line. ``line_valid`` for it rises no earlier than ``TIMEOUT`` and no later than ``TIMEOUT + 128`` core cycles after its last beat, provided the line bus is free, the FIFO leaves the pipeline empty slots and no other line expires in the same window. Each further line that expires with it may add 16 cycles. A timeout eviction never takes a beat's slot. While a beat for the same line is between lookup and the byte-valid write, the timeout is dropped, and the beat starts the line's idle time again. ``CTRL.TIMEOUT_EN`` at 0 stops timeout evictions.
+A line that has taken no beat for ``TIMEOUT`` core cycles is evicted as a partial line. ``line_valid`` for it rises no earlier than ``TIMEOUT`` and no later than ``TIMEOUT + 128`` core cycles after its last beat, provided the line bus is free, the FIFO leaves the pipeline empty slots and no other line expires in the same window. Idle time counts from the beat's FIFO output (section Latency). Each further line that expires with it may add 16 cycles. A timeout eviction never takes a beat's slot. While a beat for the same line is between lookup and the byte-valid write, the timeout is dropped, and the beat starts the line's idle time again. ``CTRL.TIMEOUT_EN`` at 0 stops timeout evictions.
 
 Set conflicts and line slots
 ----------------------------
@@ -385,6 +385,8 @@ Every channel is credited. After a core reset the block holds no D2H credit, and
 
 The controller must advertise at least 2 D2H data credits. A write is issued only while the block holds at least 2 data credits, so the last one is always left for snoop data and a snoop can be answered while every write waits for the host.
 
+The controller may advertise at most 255 credits of each kind.
+
 Buffer lines
 ~~~~~~~~~~~~
 
@@ -413,7 +415,7 @@ A line stops taking merges in the cycle in which it is read for its write or for
 
 For each address there is at most one line in ``OWN_WAIT``, ``MERGED`` or ``WRITE_PEND`` (the older line) and at most one in ``PARKED`` or ``WAIT_RDOWN`` (the newer line). A newer line makes no request until the older line is freed. A line's first request (``ItoMWr`` or ``RdOwn``) goes out in grant order, so a line that waits for credit or for its older line holds back the first requests granted after it. A ``DirtyEvict`` of a ``MERGED`` line does not wait in that order, and ``DirtyEvict`` requests take turns among themselves.
 
-Every buffer line is held from its grant until its write completes. The sustained write rate is therefore at most 64 lines per host completion time. The full rate of one line per core cycle needs the controller to complete writes within 64 core cycles (75 ns) of their issue, and with a longer completion time the rate falls in proportion.
+Every buffer line is held from its grant until its write completes. The full rate of one line per core cycle needs the controller to complete writes within 57 core cycles (67 ns) of their issue. With a longer completion time of C cycles the rate is 64/(C + 7) lines per cycle. The 7 cycles run from a line's grant to its issue and from its completion to the buffer line's next grant.
 
 Ordering on one address or resource
 -----------------------------------
@@ -453,7 +455,7 @@ Ordering on one address or resource
    * - ``GO_Err`` for a ``RdOwn``
      - the line is freed without a write and ``HOST_ERRORS`` counts it
    * - no tracker entry or no free buffer line
-     - partial lines are not granted, full lines are granted only while a buffer line is free
+     - partial lines are not granted, full lines are granted only while a buffer line is free. A partial line held on a port's line bus holds that port's later lines
 
 A snoop never waits for a D2H request or its credit. It may wait for a response credit, for a data credit (at most one, reserved as above), and for the data of a line that has its ``GO``. The controller must not let a voided write's data reach memory, and ignores the void for a write already pulled. It frees the credit of snoop data without waiting for any write pull.
 
@@ -461,7 +463,7 @@ Snoops are answered in the order they arrive, and a second snoop of one address 
 
 A ``MERGED`` line issues no write while any snoop waits in the block, and a snoop that matches it takes its data. This holds for a snoop queued behind another, so a snoop that arrives before a line's data always finds the line unwritten. A line whose data arrived before the snoop may still issue its write in the two cycles before the snoop reaches the tracker, and the snoop then finds it in ``WRITE_PEND``. Once a snoop has voided a ``WRITE_PEND`` line, a later snoop of that address finds no owned line. The void takes effect in the controller in the cycle of the snoop response. ``RspIFwdM`` is also the answer for an ``ItoMWr`` in ``WRITE_PEND``, although the block did not own that line before the write. The host takes no snoop answer as a reason to send a ``RdOwn``'s data early, and it never lets a snoop overtake a ``GO`` that it sent earlier.
 
-H2D data that arrives before ``GO`` is kept and merged, and a snoop in between is answered ``RspIHitI``. The host never sends data with or before ``GO_Err``. A host message for a CQID that does not expect it (a ``GO`` or data for a free line, a second ``GO``, data for a line that has not issued ``RdOwn``) is ignored. ``HOST_ERRORS`` counts ``GO_Err`` responses only.
+H2D data that arrives before ``GO`` is kept and merged, and a snoop in between is answered ``RspIHitI``. The host never sends data with or before ``GO_Err``. A host message for a CQID that does not expect it (a ``GO`` or data for a free line, a second ``GO``, data for a line that has not issued ``RdOwn``) is ignored. ``HOST_ERRORS`` counts every ``GO_Err``, also one that is otherwise ignored.
 
 Register ring
 -------------
@@ -498,7 +500,7 @@ The ring master keeps at most one request open per node, and leaves at least one
 
 A node forwards a request whose ``hop`` is not zero with ``hop`` decremented, and forwards acknowledge, retry and error flits unchanged. A request whose ``hop`` is zero is the node's own:
 
-- If the node has no access open and its core logic is out of reset, it takes the request and the slot leaves the node empty. The access crosses to ``core_clk`` and back. The node then sends an acknowledge (read data or the written data) in the first empty slot that reaches it.
+- If the node has no access open and its core logic is out of reset, it takes the request and the slot leaves the node empty. The access crosses to ``core_clk`` and back. The node then sends an acknowledge (read data for a read) in the first empty slot that reaches it. A write's acknowledge carries the request's data.
 - If an access is open or the core logic is in reset, the node replaces the request with a retry flit carrying the same tag, address and data. The master sends it again.
 - If a core reset starts while an access is open, the node ends the access with an error flit instead of an acknowledge. A write so ended may or may not have taken effect. An access that the registers had already answered when the reset started may end with either flit.
 
@@ -614,7 +616,7 @@ Addresses are byte addresses of 32-bit registers, and an address whose two low b
 Resets
 ------
 
-Each reset input is asynchronous to every clock. Inside, each is synchronized by two flip-flops of its own clock and then applied synchronously, so every flip-flop is a scan flip-flop. Every clock must run while any reset is low.
+Each reset input is asynchronous to every clock. Inside, each is synchronized by two flip-flops of its own clock and then applied synchronously, so every flip-flop is a scan flip-flop. Every clock must run while any reset is low. Outside a reset, a channel clock may stop between beats.
 
 .. list-table::
    :header-rows: 1
@@ -658,6 +660,8 @@ Seen at the pins, a core reset behaves as follows. Edges are counted in each clo
      - from ``ring_clk`` edge 6 on, until the reset ends
    * - ``chN_ready`` rises again
      - no earlier than ``core_clk`` edge 4 after ``core_rst_n`` is sampled high
+
+An event at edge N is launched by that edge and first sampled at edge N + 1.
 
 A beat taken before ``chN_ready`` falls may be applied or discarded, and the bench must accept either.
 

@@ -160,7 +160,7 @@ Top level
 Arbiter and spine
 ~~~~~~~~~~~~~~~~~
 
-Each port drives a registered line bus to the top (``line_valid``, ``line_kind``, ``line_addr``, ``line_mask``, ``line_data``), and the top returns ``line_ready`` for each kind from a flip-flop. The arbiter grants one line per core cycle, round robin over the ports. The grant is computed from registered request and eligibility bits and is registered itself, so the spine's cycle holds only wire and selection. A port is eligible for a partial line only while a tracker entry and a buffer line are free, and for a full line while a buffer line is free. A full tracker therefore never blocks the full lines that drain it. ``CTRL.GRANT_EN`` at 0 stops the grants.
+Each port drives a registered line bus to the top (``line_valid``, ``line_kind``, ``line_addr``, ``line_mask``, ``line_data``), and the top returns ``line_ready`` for each kind from a flip-flop. The arbiter grants one line per core cycle, round robin over the ports. The grant is computed from registered request and eligibility bits and is registered itself, so the spine's cycle holds only wire and selection. A port is eligible for a partial line only while a tracker entry and a buffer line are free, and for a full line while a buffer line is free. A full tracker therefore never blocks a full line at the head of a port. ``CTRL.GRANT_EN`` at 0 stops the grants.
 
 The data path is a distributed 8:1 selection along the spine. Each stage selects between the line arriving from the west and the local port's line, so only one line bus crosses any cut of the spine.
 
