@@ -179,20 +179,16 @@ module wmb_host_if (
     end
 
     // Register returned D2H credits
+    // These flip-flops have no reset, because the controller may return a credit at the first
+    // edge that samples core_rst_n high, two edges before the synchronized reset ends.
     reg req_credit_in;
     reg data_credit_in;
     reg rsp_credit_in;
 
     always @(posedge clk) begin
-        if (rst) begin
-            req_credit_in <= 1'b0;
-            data_credit_in <= 1'b0;
-            rsp_credit_in <= 1'b0;
-        end else begin
-            req_credit_in <= d2h_req_credit;
-            data_credit_in <= d2h_data_credit;
-            rsp_credit_in <= d2h_rsp_credit;
-        end
+        req_credit_in <= d2h_req_credit;
+        data_credit_in <= d2h_data_credit;
+        rsp_credit_in <= d2h_rsp_credit;
     end
 
     // Count D2H credits held
@@ -206,11 +202,14 @@ module wmb_host_if (
     wire [7:0] rsp_credits_kept = rsp_credits + {7'd0, rsp_credit_in};
     wire [7:0] rsp_credits_less = rsp_credits_kept - 8'd1;
 
+    // Load each count with the last registered return while in reset. At the last edge of the
+    // synchronized reset that return was sampled at the first edge with core_rst_n high, so
+    // every credit from that edge on is counted and every earlier one is dropped.
     always @(posedge clk) begin
         if (rst) begin
-            req_credits <= 8'd0;
-            data_credits <= 8'd0;
-            rsp_credits <= 8'd0;
+            req_credits <= {7'd0, req_credit_in};
+            data_credits <= {7'd0, data_credit_in};
+            rsp_credits <= {7'd0, rsp_credit_in};
         end else begin
             req_credits <= req_credit_used ? req_credits_less : req_credits_kept;
             data_credits <= data_credit_used[1] ? data_credits_least :
