@@ -50,6 +50,8 @@ module wmb_host_if (
     output wire         snoop_valid,
     output wire [45:0]  snoop_addr,
     output wire [11:0]  snoop_uqid,
+    output reg  [3:0]   snoop_queued,
+    output wire [1:0]   snoop_head_slot,
     input  wire         snoop_pop,
 
     output reg          rsp_valid,
@@ -106,6 +108,18 @@ module wmb_host_if (
         end
     end
 
+    // Mark the slots that hold a snoop
+    wire [3:0] slot_filled = snoop_accept ? (4'd1 << snoop_write[1:0]) : 4'd0;
+    wire [3:0] slot_emptied = snoop_pop ? (4'd1 << snoop_read[1:0]) : 4'd0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            snoop_queued <= 4'd0;
+        end else begin
+            snoop_queued <= (snoop_queued & ~slot_emptied) | slot_filled;
+        end
+    end
+
     genvar s;
 
     generate
@@ -131,6 +145,7 @@ module wmb_host_if (
     wire [57:0] snoop_head = snoop_store[58*snoop_read[1:0] +: 58];
 
     assign snoop_valid = snoop_count != 3'd0;
+    assign snoop_head_slot = snoop_read[1:0];
     assign snoop_addr = snoop_head[57:12];
     assign snoop_uqid = snoop_head[11:0];
 

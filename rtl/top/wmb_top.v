@@ -624,6 +624,8 @@ module wmb_top (
     wire         snoop_valid;
     wire [45:0]  snoop_addr;
     wire [11:0]  snoop_uqid;
+    wire [3:0]   snoop_queued;
+    wire [1:0]   snoop_head_slot;
     wire         snoop_pop;
     wire         snoop_rsp_valid;
     wire         snoop_rsp_forward;
@@ -677,6 +679,8 @@ module wmb_top (
         .snoop_valid       (snoop_valid),
         .snoop_addr        (snoop_addr),
         .snoop_uqid        (snoop_uqid),
+        .snoop_queued      (snoop_queued),
+        .snoop_head_slot   (snoop_head_slot),
         .snoop_pop         (snoop_pop),
         .snoop_rsp_valid   (snoop_rsp_valid),
         .snoop_rsp_forward (snoop_rsp_forward),
@@ -761,6 +765,8 @@ module wmb_top (
         .snoop_valid       (snoop_valid),
         .snoop_addr        (snoop_addr),
         .snoop_uqid        (snoop_uqid),
+        .snoop_queued      (snoop_queued),
+        .snoop_head_slot   (snoop_head_slot),
         .snoop_pop         (snoop_pop),
         .rsp_valid         (rsp_valid),
         .rsp_opcode        (rsp_opcode),

@@ -51,6 +51,8 @@ module wmb_tracker (
     input  wire         snoop_valid,
     input  wire [45:0]  snoop_addr,
     input  wire [11:0]  snoop_uqid,
+    input  wire [3:0]   snoop_queued,
+    input  wire [1:0]   snoop_head_slot,
     output wire         snoop_pop,
     output reg          snoop_rsp_valid,
     output reg          snoop_rsp_forward,
@@ -195,6 +197,9 @@ module wmb_tracker (
     reg         merged_valid;
     reg  [63:0] merged_onehot;
 
+    // Merged lines with no earlier snoop waiting
+    wire [63:0] snoops_answered;
+
     // Output slot claimed for the next cycle
     reg         slot_claimed;
     reg  [63:0] buffered_onehot;
@@ -234,8 +239,6 @@ module wmb_tracker (
     // Hold buffered writes while a compared snoop has a line to forward
     // Leave out the wait for a response ahead, so that a MERGED line that a held snoop has
     // matched never issues its DirtyEvict. The snoop also takes the read port when it commits.
-    // A MERGED line also waits while any snoop is in the block, because a snoop queued behind
-    // another may have arrived before the line's data, and must then find the line unwritten.
     wire        snoop_wants_read = snoop_valid & snoop_fresh & snoop_forward;
     wire        compare_line_hit = compare_key == line_addr;
 
@@ -253,7 +256,7 @@ module wmb_tracker (
     wire        rdown_credit = req_credits != 8'd0;
 
     // Choose a buffered request
-    wire        merged_ready = merged_valid & |(merged_onehot & is_merged);
+    wire        merged_ready = merged_valid & |(merged_onehot & is_merged & snoops_answered);
     wire        queue_parked = |(queue_onehot & is_parked);
     wire        queue_wait_rdown = |(queue_onehot & is_wait_rdown);
     wire        queue_blocked = |(queue_onehot & line_blocked);
@@ -262,7 +265,7 @@ module wmb_tracker (
     wire        queue_hazard = |(queue_onehot & mask_update_lines);
     wire        queue_open = queue_valid & ~queue_blocked;
 
-    wire        issue_merged = merged_ready & write_credit & ~snoop_valid;
+    wire        issue_merged = merged_ready & write_credit & ~snoop_wants_read;
     wire        issue_parked = ~issue_merged & queue_open & queue_parked & write_credit & ~snoop_wants_read;
     wire        issue_rdown = ~issue_merged & queue_open & queue_wait_rdown & ~queue_hazard & rdown_credit;
     wire        issue_buffered_write = issue_merged | issue_parked;
@@ -390,6 +393,30 @@ module wmb_tracker (
             end
         end
     end
+
+    // Note the snoops that wait when a line turns MERGED
+    // The line writes only once each of them is answered, so that a snoop that arrived before
+    // its data finds it unwritten. Snoops that arrive later do not hold it. The snoop answered
+    // in the cycle of the change is left out, since it has already seen the line.
+    wire [3:0] snoop_popped = snoop_pop ? (4'd1 << snoop_head_slot) : 4'd0;
+
+    generate
+        for (l = 0; l < 64; l = l + 1) begin : line_snoops
+            reg [3:0] snoops_ahead;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    snoops_ahead <= 4'd0;
+                end else if (merge_done_lines[l]) begin
+                    snoops_ahead <= snoop_queued & ~snoop_popped;
+                end else begin
+                    snoops_ahead <= snoops_ahead & ~snoop_popped;
+                end
+            end
+
+            assign snoops_answered[l] = snoops_ahead == 4'd0;
+        end
+    endgenerate
 
     // Register line state
     always @(posedge clk) begin
