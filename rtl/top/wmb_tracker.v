@@ -635,10 +635,13 @@ module wmb_tracker (
     endgenerate
 
     // Rotate over merged lines
+    // Keep the pointer on its line until that line writes or leaves MERGED, so that every
+    // waiting line is written before any other is written twice.
     wire [63:0] merged_above_lines = is_merged & fill_above64(merged_onehot[62:0]);
     wire [63:0] merged_later = merged_above_lines & ~fill_above64(merged_above_lines[62:0]);
     wire [63:0] merged_first = is_merged & ~fill_above64(is_merged[62:0]);
     wire [63:0] merged_next = (|merged_later) ? merged_later : merged_first;
+    wire        merged_hold = |(merged_onehot & is_merged) & ~issue_merged;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -646,7 +649,7 @@ module wmb_tracker (
             merged_onehot <= 64'd0;
         end else begin
             merged_valid <= |is_merged;
-            merged_onehot <= merged_next;
+            merged_onehot <= merged_hold ? merged_onehot : merged_next;
         end
     end
 
