@@ -135,6 +135,7 @@
       "+test=ring +seed=7",
       "+test=complete +seed=10",
       "+test=owned +seed=11",
+      "+test=snoop_stream +seed=13",
       "+test=random +seed=8 +verilator+rand+reset+2",
       "+test=reset +seed=9 +verilator+rand+reset+2"
     ]

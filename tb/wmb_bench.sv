@@ -39,6 +39,7 @@ package wmb_bench;
     int unsigned taken_count;
     int unsigned idle_percent;
     bit hold;
+    bit drop;
     int tail_group;
     wmb_line_checker line_model;
     wmb_expected_memory expected;
@@ -120,6 +121,8 @@ package wmb_bench;
       out.push_back(pieces[i]);
   endfunction
 
+  typedef class wmb_snoop;
+
   // One request seen by the host
   class wmb_host_request;
     int cqid;
@@ -139,6 +142,9 @@ package wmb_bench;
     longint done_due;
     longint done_edge;
     bit settled;
+    wmb_snoop last_snoop;
+    bit snoops_known;
+    int credit_wait;
 
     function new(int cqid, bit [2:0] opcode, bit [45:0] addr, longint cycle);
       this.cqid = cqid;
@@ -151,6 +157,10 @@ package wmb_bench;
       done_edge = -1;
       pull_due = -1;
     endfunction
+
+    function longint merged_edge();
+      return go_edge > data_edge ? go_edge : data_edge;
+    endfunction
   endclass
 
   // One snoop and the answers it allows
@@ -158,6 +168,7 @@ package wmb_bench;
     bit [11:0] uqid;
     bit [45:0] addr;
     longint cycle;
+    longint answer_cycle;
     bit allow_hit;
     bit allow_forward;
     wmb_host_request write;
@@ -173,6 +184,12 @@ package wmb_bench;
   // A snoop's allowed answers are fixed at the edge that samples it, from
   // the host's own view of the address. A GO or completion delivered at that
   // same edge leaves both answers open.
+  //
+  // A DirtyEvict may wait for the snoops that the block received up to 8
+  // cycles after the line's GO and data, because the pins do not show when
+  // the line turns MERGED. Once the last of them is answered, and no earlier
+  // than those 8 cycles, at most 63 DirtyEvicts of other lines may go ahead
+  // of it.
   class wmb_host_controller;
     wmb_random random;
     wmb_host_memory memory;
@@ -209,7 +226,12 @@ package wmb_bench;
     wmb_snoop snoops[bit [11:0]];
     bit [11:0] snoop_order[$];
     wmb_snoop driven_snoop;
+    wmb_snoop latest_snoop;
     bit [11:0] next_uqid;
+
+    // DirtyEvicts, newest last
+    longint evict_cycles[$];
+    int evict_cqids[$];
 
     // Behaviour
     int go_delay_max;
@@ -224,6 +246,8 @@ package wmb_bench;
     bit hold_request_credits;
     bit hold_data_credits;
     bit hold_response_credits;
+    bit return_request_credits;
+    int evict_wait_limit;
     bit hold_go_of[bit [45:0]];
     bit hold_data_of[bit [45:0]];
     bit hold_pull_of[bit [45:0]];
@@ -232,6 +256,9 @@ package wmb_bench;
     int unsigned write_count;
     int unsigned rdown_count;
     int unsigned snoop_count;
+    int unsigned evict_count;
+    int unsigned evict_waits_over;
+    int evict_turn_peak;
     int unsigned response_starved;
     longint write_edges[$];
     bit [45:0] write_addrs[$];
@@ -268,6 +295,8 @@ package wmb_bench;
       data_advertise = 8;
       response_advertise = 4;
       next_uqid = 12'h100;
+      return_request_credits = 1;
+      evict_wait_limit = 0;
       reset_link();
     endfunction
 
@@ -291,6 +320,9 @@ package wmb_bench;
       snoop_order.delete();
       snoop_queue.delete();
       driven_snoop = null;
+      latest_snoop = null;
+      evict_cycles.delete();
+      evict_cqids.delete();
       own_wait = 0;
       drive_request_credit = 0;
       drive_data_credit = 0;
@@ -300,15 +332,15 @@ package wmb_bench;
       drive_data = 0;
     endfunction
 
-    // Advertise the D2H credits afresh
-    function void start_link(longint now);
+    // Advertise the D2H credits afresh, one per cycle from the drive of cycle first
+    function void start_link(longint first);
       link_up = 1;
       for (int i = 0; i < request_advertise; i++)
-        request_due.push_back(now + 4);
+        request_due.push_back(first);
       for (int i = 0; i < data_advertise; i++)
-        data_due.push_back(now + 4);
+        data_due.push_back(first);
       for (int i = 0; i < response_advertise; i++)
-        response_due.push_back(now + 4);
+        response_due.push_back(first);
     endfunction
 
     function longint later(longint now, int most);
@@ -463,6 +495,31 @@ package wmb_bench;
       end
       snoops[snoop.uqid] = snoop;
       snoop_order.push_back(snoop.uqid);
+      latest_snoop = snoop;
+    endfunction
+
+    // Count the DirtyEvicts of other lines since the line could first go
+    function void check_evict_turn(wmb_host_request request, longint cycle);
+      longint start;
+      int others;
+      start = request.merged_edge() + 8;
+      if (cycle <= start)
+        return;
+      if (request.last_snoop != null) begin
+        if (!request.last_snoop.answered || request.last_snoop.answer_cycle > cycle)
+          return;
+        if (request.last_snoop.answer_cycle > start)
+          start = request.last_snoop.answer_cycle;
+      end
+      others = 0;
+      for (int i = evict_cycles.size() - 1; i >= 0 && evict_cycles[i] >= start; i--)
+        if (evict_cqids[i] != request.cqid)
+          others++;
+      if (others > evict_turn_peak)
+        evict_turn_peak = others;
+      if (others > 63)
+        fail($sformatf("DirtyEvict of %h CQID %0d at cycle %0d, %0d DirtyEvicts of other lines after it could go at cycle %0d",
+                       request.addr, request.cqid, cycle, others, start));
     endfunction
 
     function void settle(wmb_host_request request);
@@ -516,6 +573,14 @@ package wmb_bench;
             fail($sformatf("DirtyEvict of %h while a snoop that met it before its data waits for it", addr));
         if (write_of.exists(addr))
           fail($sformatf("two writes of %h outstanding", addr));
+        check_evict_turn(request, cycle);
+        evict_cycles.push_back(cycle);
+        evict_cqids.push_back(cqid);
+        if (evict_cycles.size() > 128) begin
+          void'(evict_cycles.pop_front());
+          void'(evict_cqids.pop_front());
+        end
+        evict_count++;
         rdown_of.delete(addr);
         request.opcode = opcode;
       end
@@ -567,7 +632,8 @@ package wmb_bench;
         if (request_credits < 1)
           fail($sformatf("D2H request of %h without a request credit", req_addr));
         request_credits--;
-        request_due.push_back(later(cycle, credit_delay_max));
+        if (return_request_credits)
+          request_due.push_back(later(cycle, credit_delay_max));
         case (req_opcode)
           D2H_RDOWN: begin
             wmb_host_request request;
@@ -676,6 +742,27 @@ package wmb_bench;
           free_request(request);
         end
       end
+
+      // Note the last snoop that may hold each merged line, and its wait for write credit
+      foreach (by_cqid[cqid]) begin
+        wmb_host_request request;
+        request = by_cqid[cqid];
+        if (request.opcode != D2H_RDOWN || request.go_edge < 0 || request.data_edge < 0)
+          continue;
+        if (!request.snoops_known && cycle >= request.merged_edge() + 8) begin
+          request.last_snoop = latest_snoop;
+          request.snoops_known = 1;
+        end
+        if (evict_wait_limit > 0 && request_credits >= 1 && data_credits >= 2) begin
+          request.credit_wait++;
+          if (request.credit_wait == evict_wait_limit + 1) begin
+            evict_waits_over++;
+            if (evict_waits_over == 1)
+              fail($sformatf("line %h CQID %0d had GO and data at cycle %0d and no DirtyEvict in %0d cycles with write credit",
+                             request.addr, request.cqid, request.merged_edge(), evict_wait_limit));
+          end
+        end
+      end
     endfunction
 
     // Check a snoop response against its snapshot
@@ -684,6 +771,7 @@ package wmb_bench;
         note($sformatf("block answers snoop %h of %h with %0d void %0d CQID %0d", snoop.uqid, snoop.addr,
                        opcode, voided, cqid));
       snoop.answered = 1;
+      snoop.answer_cycle = cycle;
       snoop_count++;
       registers.snoops++;
       if (opcode == RSP_I_HIT_I) begin
@@ -771,6 +859,13 @@ module wmb_channel_driver #(
   always @(negedge clk) begin
     wmb_channel_feed feed;
     feed = feeds[CHANNEL];
+
+    // Withdraw the offered beat, which no edge has taken since it was offered
+    if (feed != null && feed.drop) begin
+      current = null;
+      feed.waiting.delete();
+      feed.drop = 0;
+    end
     if (current == null && feed != null && !feed.hold && feed.waiting.size() > 0)
       if (feed.idle_percent == 0 || !feed.random.chance(feed.idle_percent))
         current = feed.waiting.pop_front();

@@ -194,6 +194,10 @@ module wmb_top_tb;
   bit traffic_on;
   bit snoops_on;
   int snoop_percent;
+  bit snoop_stream_on;
+  bit [19:0] stream_serial;
+  bit record_evicts;
+  int evict_order[$];
   bit [19:0] next_serial[8];
   int next_group;
   int running;
@@ -287,8 +291,11 @@ module wmb_top_tb;
 
   // Record the edge of every DirtyEvict
   always @(posedge core_clk) begin
-    if (monitor_on && d2h_req_valid === 1'b1 && d2h_req_opcode == D2H_DIRTY_EVICT)
+    if (monitor_on && d2h_req_valid === 1'b1 && d2h_req_opcode == D2H_DIRTY_EVICT) begin
       evict_edge[d2h_req_addr] = core_cycle;
+      if (record_evicts)
+        evict_order.push_back(d2h_req_cqid);
+    end
   end
 
   // Record the first request of every address
@@ -581,7 +588,14 @@ module wmb_top_tb;
   endtask
 
   // Snoop addresses that the block is likely to hold
+  //
+  // A snoop stream keeps one address queued, so the host snoops whenever it
+  // holds a snoop credit. Its addresses lie above every channel's serials.
   function automatic void pick_snoop();
+    if (snoop_stream_on && host.link_up && host.snoop_queue.size() == 0) begin
+      host.snoop_queue.push_back({3'd5, 23'h5A5A5A, stream_serial});
+      stream_serial++;
+    end
     if (snoops_on && host.link_up && host.snoop_queue.size() == 0 && snoop_random.chance(snoop_percent)) begin
       bit [45:0] choices[$];
       foreach (host.by_cqid[cqid])
@@ -653,6 +667,8 @@ module wmb_top_tb;
     else
       note($sformatf("host memory agrees: %0d writes, %0d RdOwn, %0d snoops, %0d lines ignored",
                      host.write_count, host.rdown_count, host.snoop_count, expected.ignored.size()));
+    note($sformatf("%0d DirtyEvicts, at most %0d of other lines ahead of one after its snoops", host.evict_count,
+                   host.evict_turn_peak));
     ring_check(0, 8'h18, 1);
     if (counters) begin
       ring_check(0, 8'h04, 1);
@@ -1499,6 +1515,9 @@ module wmb_top_tb;
     all_channels(10, 4, 30, 20);
     host.pull_delay_max = 30;
     flush_and_check(1);
+
+    // DirtyEvicts in turn over the CQIDs
+    test_evict_turns();
   endtask
 
   // Test: partial lines completed at the top while others wait for RdOwn
@@ -1845,6 +1864,280 @@ module wmb_top_tb;
     wait_core(2000);
     stop_background_traffic();
     flush_and_check(0);
+    note("credits held by the quiet block");
+    ring_check(0, 8'h04, 1);
+
+    // Least credits from edges k and k + 1
+    test_reset_credit();
+  endtask
+
+  // Test: D2H credits returned from the first edges after a core reset
+  //
+  // The reset run ends with these cases, and they also run alone.
+  //
+  // The controller advertises 4 request, 2 data and 2 response credits, one
+  // per cycle on each channel, once from edge k and once from edge k + 1.
+  // Two data credits are the least it may advertise, and a whole line needs
+  // both.
+  task automatic test_reset_credit();
+    bit [31:0] value;
+    bit [45:0] addr;
+    longint released;
+    bit link_short;
+    set_timeouts(1, 16);
+    link_short = 0;
+    for (int delay = 0; delay < 2; delay++) begin
+      int unsigned errors_before;
+      // Offer lines on every channel and snoop them
+      note($sformatf("traffic and snoops before a core reset, credits from edge k + %0d", delay));
+      snoops_on = 1;
+      snoop_percent = 4;
+      for (int c = 0; c < 8; c++)
+        for (int line = 0; line < 24; line++) begin
+          wmb_beat pieces[$];
+          cut_line(channel_random[c], bytes, fresh_address(c), FULL_MASK, c < 4 ? 25 : 0, pieces);
+          foreach (pieces[i])
+            feeds[c].push(pieces[i]);
+        end
+      wait_core(150 + random.below(100));
+
+      // Withdraw the beats not yet taken, so no beat arrives before CREDITS is read
+      snoops_on = 0;
+      foreach (feeds[c])
+        feeds[c].drop = 1;
+      wait_core(8);
+      note($sformatf("core reset with %0d requests and %0d snoops at the host", host.by_cqid.size(), host.snoops.size()));
+      host.request_advertise = 4;
+      host.data_advertise = 2;
+      host.response_advertise = 2;
+      #0.031;
+      core_reset(100.0, delay);
+      released = core_cycle;
+
+      // Read CREDITS before any traffic
+      ring_read(0, 8'h04, value);
+      note($sformatf("CREDITS reads %h", value));
+      if (value != 32'h0002_0204)
+        fail($sformatf("the block holds %0d request, %0d data and %0d response credits, expected 4, 2 and 2",
+                       value[7:0], value[15:8], value[23:16]));
+
+      // Write a whole line
+      errors_before = error_count;
+      addr = fresh_address(delay * 4);
+      push_full_line(delay * 4, addr);
+      wait_write(addr, 2000);
+      if (error_count > errors_before)
+        link_short = 1;
+      else if (first_opcode[addr] != D2H_ITOMWR)
+        fail($sformatf("whole line %h made opcode %0d first, not ItoMWr", addr, first_opcode[addr]));
+      else
+        note($sformatf("whole line %h: ItoMWr %0d cycles after the release", addr,
+                       host.by_cqid[host.write_of[addr]].issue_edge - released));
+      set_timeouts(1, 16);
+    end
+
+    // Drain only over a link that can write
+    if (link_short) begin
+      note("the block lacks the credits to drain, host memory is not compared");
+      return;
+    end
+    note("traffic on the least credits");
+    snoops_on = 1;
+    all_channels(6, 3, 30, 10);
+    flush_and_check(1);
+  endtask
+
+  // Test: DirtyEvicts under a stream of snoops
+  //
+  // The host snoops addresses that no channel writes in every cycle in which
+  // it holds a snoop credit. Partial lines on ports 0 to 3 make RdOwn and
+  // must then make their DirtyEvict, and whole lines on ports 4 to 7 keep
+  // the buffer busy.
+  task automatic test_snoop_stream();
+    int unsigned evicts_before;
+    int unsigned writes_before;
+    int unsigned snoops_before;
+    bit feeding;
+    host.go_delay_max = 60;
+    host.data_delay_max = 60;
+    host.pull_delay_max = 30;
+    host.done_delay_max = 10;
+    host.evict_wait_limit = 3000;
+
+    // Raise the D2H credits to 40 request, 16 data and 8 response
+    for (int i = host.request_advertise; i < 40; i++)
+      host.request_due.push_back(core_cycle);
+    for (int i = host.data_advertise; i < 16; i++)
+      host.data_due.push_back(core_cycle);
+    for (int i = host.response_advertise; i < 8; i++)
+      host.response_due.push_back(core_cycle);
+    host.request_advertise = 40;
+    host.data_advertise = 16;
+    host.response_advertise = 8;
+    set_timeouts(1, 6);
+
+    note("snoop stream, partial lines on ports 0 to 3 and whole lines on ports 4 to 7");
+    evicts_before = host.evict_count;
+    writes_before = host.write_count;
+    snoops_before = host.snoop_count;
+    snoop_stream_on = 1;
+    feeding = 1;
+    for (int c = 0; c < 8; c++) begin
+      running++;
+      fork
+        automatic int channel = c;
+        begin
+          while (feeding) begin
+            bit [45:0] addr;
+            addr = fresh_address(channel);
+            if (channel < 4) begin
+              bit [63:0] owned;
+              wmb_beat pieces[$];
+              owned = FULL_MASK;
+              owned[channel_random[channel].below(64)] = 1'b0;
+              cut_line(channel_random[channel], bytes, addr, owned, 25, pieces);
+              foreach (pieces[i])
+                feeds[channel].push(pieces[i]);
+            end
+            else begin
+              push_full_line(channel, addr);
+            end
+            repeat (channel_random[channel].range(4, 60)) @(posedge core_clk);
+            while (feeding && feeds[channel].waiting.size() > 16)
+              @(posedge core_clk);
+          end
+          running--;
+        end
+      join_none
+    end
+
+    // Report the stream as it runs
+    for (int step = 1; step <= 5; step++) begin
+      wait_core(1000);
+      note($sformatf("stream cycle %0d: %0d snoops answered, %0d ItoMWr, %0d DirtyEvict", step * 1000,
+                     host.snoop_count - snoops_before,
+                     (host.write_count - writes_before) - (host.evict_count - evicts_before),
+                     host.evict_count - evicts_before));
+    end
+    feeding = 0;
+    snoop_stream_on = 0;
+    wait (running == 0);
+    if (host.evict_count == evicts_before)
+      fail("no DirtyEvict went out during the snoop stream");
+    if (host.evict_waits_over > 0)
+      note($sformatf("%0d lines waited more than %0d cycles with write credit", host.evict_waits_over,
+                     host.evict_wait_limit));
+    note($sformatf("after the stream: %0d lines live at the host, ch_ready %b", host.by_cqid.size(), ch_ready));
+    flush_and_check(1);
+    host.evict_wait_limit = 0;
+  endtask
+
+  // Test: DirtyEvicts take turns over the CQIDs
+  //
+  // The credit run ends with this case, and it also runs alone.
+  //
+  // Twelve partial lines make their RdOwn with the controller's last 12
+  // request credits, and then all wait in MERGED. Request credits return
+  // one at a time, and each DirtyEvict must go to the next higher waiting
+  // CQID, wrapping to the lowest.
+  task automatic test_evict_turns();
+    bit [45:0] lines[12];
+    int cqids[$];
+    int unsigned evicts_before;
+    int spare;
+    int cycles;
+    int start;
+    string seen;
+    string wanted;
+    bit in_turn;
+    set_timeouts(1, 8);
+    evicts_before = host.evict_count;
+    for (int i = 0; i < 8; i++)
+      host.data_due.push_back(core_cycle);
+    wait_core(20);
+
+    // Spend the request credits above 12 on whole lines
+    host.return_request_credits = 0;
+    spare = host.request_credits - 12;
+    note($sformatf("%0d whole lines take the request credits above 12", spare));
+    for (int line = 0; line < spare; line++)
+      push_full_line(line % 8, fresh_address(line % 8));
+    cycles = 0;
+    while (host.request_credits > 12 && cycles < 2000) begin
+      wait_core(1);
+      cycles++;
+    end
+    if (host.request_credits != 12)
+      fail($sformatf("the block holds %0d request credits, not 12", host.request_credits));
+
+    // Hold GO until every RdOwn is out, so that no DirtyEvict takes a credit meant for a RdOwn
+    note("twelve partial lines take RdOwn, then GO and data");
+    host.hold_go = 1;
+    for (int i = 0; i < 12; i++) begin
+      lines[i] = fresh_address(i % 8);
+      feeds[i % 8].push(bytes.fragment(lines[i], 8 * random.below(8), random.range(1, 8), 0));
+    end
+    foreach (lines[i]) begin
+      wait_rdown(lines[i], 2000);
+      if (!host.rdown_of.exists(lines[i])) begin
+        host.hold_go = 0;
+        host.return_request_credits = 1;
+        return;
+      end
+      cqids.push_back(host.rdown_of[lines[i]]);
+    end
+    host.hold_go = 0;
+    cycles = 0;
+    while (host.own_wait > 0 && cycles < 2000) begin
+      wait_core(1);
+      cycles++;
+    end
+    wait_core(40);
+    cqids.sort();
+    wanted = "";
+    foreach (cqids[i])
+      wanted = {wanted, $sformatf(" %0d", cqids[i])};
+    note($sformatf("lines wait in MERGED with CQIDs%s, %0d request credits", wanted, host.request_credits));
+    if (host.evict_count != evicts_before)
+      fail($sformatf("%0d DirtyEvicts before any request credit returned", host.evict_count - evicts_before));
+
+    // Return one request credit at a time
+    note("one request credit every 60 to 70 cycles");
+    evict_order.delete();
+    record_evicts = 1;
+    for (int i = 0; i < 12; i++) begin
+      host.request_due.push_back(core_cycle);
+      wait_core(random.range(60, 70));
+    end
+    wait_core(100);
+    record_evicts = 0;
+
+    // Compare with one turn over the sorted CQIDs
+    seen = "";
+    foreach (evict_order[i])
+      seen = {seen, $sformatf(" %0d", evict_order[i])};
+    note($sformatf("DirtyEvicts in CQID order%s", seen));
+    in_turn = evict_order.size() == 12;
+    start = 0;
+    if (in_turn)
+      foreach (cqids[i])
+        if (cqids[i] == evict_order[0])
+          start = i;
+    wanted = "";
+    for (int i = 0; i < 12; i++) begin
+      int cqid;
+      cqid = cqids[(start + i) % 12];
+      wanted = {wanted, $sformatf(" %0d", cqid)};
+      if (in_turn && evict_order[i] != cqid)
+        in_turn = 0;
+    end
+    if (!in_turn)
+      fail($sformatf("DirtyEvicts in CQID order%s, expected%s", seen, wanted));
+
+    host.return_request_credits = 1;
+    for (int i = 0; i < 16; i++)
+      host.request_due.push_back(core_cycle);
+    flush_and_check(1);
   endtask
 
   // Test: every register of every node
@@ -1935,14 +2228,24 @@ module wmb_top_tb;
   endtask
 
   // Reset helpers
-  task automatic core_reset(real length);
+  //
+  // The controller returns its credits from edge k, the first core_clk edge
+  // that samples core_rst_n high, or credit_delay edges later.
+  task automatic core_reset(real length, int credit_delay = 0);
     bit [31:0] value;
     foreach (expected.beats.written[addr])
       expected.ignore(addr);
     core_rst_n = 1'b0;
     host.reset_link();
     #(length);
+
+    // Release while core_clk is high, so that the controller's next drive is the one for edge k
+    if (core_clk !== 1'b1) begin
+      @(posedge core_clk);
+      #(core_period / 8.0);
+    end
     core_rst_n = 1'b1;
+    host.start_link(core_cycle + credit_delay);
     foreach (expected.beats.written[addr])
       expected.ignore(addr);
     top_registers.reset();
@@ -1950,8 +2253,6 @@ module wmb_top_tb;
       port_registers[p].reset();
       line_counts_exact[p] = 1;
     end
-    wait_core(2);
-    host.start_link(core_cycle);
   endtask
 
   task automatic channel_reset(int channel, real length);
@@ -2033,6 +2334,9 @@ module wmb_top_tb;
     traffic_on = 0;
     snoops_on = 0;
     snoop_percent = 0;
+    snoop_stream_on = 0;
+    stream_serial = 20'hC0000;
+    record_evicts = 0;
     next_group = 0;
     running = 0;
     core_reset_seen = 0;
@@ -2073,7 +2377,7 @@ module wmb_top_tb;
     #3.1;
     ch_rst_n = '1;
     wait_core(2);
-    host.start_link(core_cycle);
+    host.start_link(core_cycle + 4);
     #100.0;
     ring_release_and_read(0, 8'h1C, value, status);
     if (status != RING_ACK || value != TOP_ID)
@@ -2091,6 +2395,9 @@ module wmb_top_tb;
       "complete": test_complete();
       "owned": test_owned();
       "reset": test_reset();
+      "reset_credit": test_reset_credit();
+      "snoop_stream": test_snoop_stream();
+      "evict_turns": test_evict_turns();
       "ring": test_ring();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
