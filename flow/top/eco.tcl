@@ -94,7 +94,7 @@ hold_distribution scan_clk
 # land far from its load. As at global route, the scan enables are freed for
 # it, so that it does not pass their nets by as constant.
 proc repair_round {label before} {
-  global block eco_setup_margin eco_hold_margin port_buffer min_routing_layer max_routing_layer
+  global block eco_setup_margin eco_hold_margin port_buffer min_routing_layer max_routing_layer marker_reach
   global_route -start_incremental
   repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
@@ -123,7 +123,24 @@ proc repair_round {label before} {
       -buffer_name port_buffer -net_name port_buffer
     puts "eco: buffer restored behind [$bterm getName]"
   }
+
+  # Legalize only the new and changed cells
+  # Every cell that still stands as it stood is locked meanwhile, so that the
+  # legalizer moves none of them and their routes stand.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} { continue }
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $locked] unchanged cell(s) held in place while the changes were legalized"
 
   # Unroute the nets of new, resized and moved cells
   set touched_nets {}
@@ -152,12 +169,18 @@ proc repair_round {label before} {
 
   # Route the nets at the markers again
   # The router can settle on a few markers where the changed cells crowd a
-  # channel. Their nets are unrouted and routed once more, at most twice.
+  # channel. Their nets are unrouted and routed once more, at most twice. The
+  # second time every net with a pin near a marker is unrouted too, because
+  # markers that stay in a port's pin field are held there by the routes of
+  # the neighbouring pins.
   for {set round 1} {$marker_count > 0 && $round <= 2} {incr round} {
     set marked {}
     foreach {-> name} [regexp -all -inline {net:(\S+)} $::route_report] {
       set net [$block findNet $name]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set marked $name $net }
+    }
+    if {$round == 2} {
+      set marked [dict merge $marked [nets_near_markers $::route_report $marker_reach]]
     }
     puts "route: $marker_count marker(s) left, round $round unroutes their [dict size $marked] net(s)"
     global_route -start_incremental
@@ -186,6 +209,42 @@ proc save_and_extract {} {
   read_spef $::env(OUT_DIR)/7_eco.spef
 }
 
+# List the nets with a pin within reach of a router marker, in um
+# A block's pins count one by one, and a cell's pins with the cell.
+set marker_reach 3.0
+
+proc nets_near_markers {report reach} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach {-> x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+    lappend boxes [list [expr {round(($x1 - $reach) * $dbu)}] [expr {round(($y1 - $reach) * $dbu)}] \
+      [expr {round(($x2 + $reach) * $dbu)}] [expr {round(($y2 + $reach) * $dbu)}]]
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set items [$inst getITerms]
+    } else {
+      set items [list $inst]
+    }
+    foreach item $items {
+      set box [$item getBBox]
+      foreach marker $boxes {
+        lassign $marker x1 y1 x2 y2
+        if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} { continue }
+        set iterms [expr {$item eq $inst ? [$inst getITerms] : [list $item]}]
+        foreach iterm $iterms {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 # Count the router's markers
 proc check_routes {} {
   drt::check_drc -output_file $::env(OUT_DIR)/7_eco.check.rpt
@@ -202,8 +261,10 @@ set marker_count [repair_round "before the ECO" $before]
 save_and_extract
 set limit_misses [report_limit_violations "after the first round"]
 set setup_slack [sta::worst_slack -max]
-if {$marker_count == 0 && ($limit_misses > 0 || $setup_slack < 0)} {
-  puts [format "eco: second round for %d slew or load violation(s) and setup WNS %.1f ps" $limit_misses $setup_slack]
+set hold_slack [sta::worst_slack -min]
+if {$marker_count == 0 && ($limit_misses > 0 || $setup_slack < 0 || $hold_slack < 0)} {
+  puts [format "eco: second round for %d slew or load violation(s), setup WNS %.1f ps and hold WNS %.1f ps" \
+    $limit_misses $setup_slack $hold_slack]
   set marker_count [repair_round "after the first round" [cell_places]]
   save_and_extract
 }
@@ -215,8 +276,11 @@ report_corner_timing "after the ECO"
 set limit_misses [report_limit_violations "after the ECO"]
 report_worst_paths $::env(OUT_DIR)/7_eco.paths.rpt 10
 report_cell_mix
-if {$marker_count > 0 || $offset_misses > 0 || $limit_misses > 0} {
-  puts "eco: FAIL, $marker_count router violation(s), $offset_misses scheduled pin(s) off plan, $limit_misses slew or load violation(s)"
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+if {$marker_count > 0 || $offset_misses > 0 || $limit_misses > 0 || $setup_slack < 0 || $hold_slack < 0} {
+  puts [format "eco: FAIL, %d router violation(s), %d scheduled pin(s) off plan, %d slew or load violation(s), setup WNS %.1f ps, hold WNS %.1f ps" \
+    $marker_count $offset_misses $limit_misses $setup_slack $hold_slack]
   exit 1
 }
 exit
