@@ -33,7 +33,7 @@ First round
      - A core reset alone clears the tracker and the credit counters while the host still holds requests, credits and a snoop. Credits are then over-counted and a late ``GO`` lands in a new entry.
      - serious
      - A core reset is always a link reset. The controller discards messages in flight and advertises its credits afresh.
-     - ``wmb_top_tb +test=reset``, core reset in mid-traffic with the host model's link reset and an access in the first cycle after it
+     - ``wmb_top_tb +test=reset``, core reset in mid-traffic with the host model's link reset, an access in the first cycle after it and the controller's credits from the first edge that samples ``core_rst_n`` high, and ``+test=reset_credit`` (PF-1)
    * - DR-4
      - A missing beat stalls in L1 until its victim is read out by a bubble from F, which can never pass the stalled beat. ``ch_ready`` stays low at the first set conflict.
      - serious
@@ -267,8 +267,8 @@ These faults were found while the design was taken to sign-off at both levels. T
    * - DR-38
      - A snoop waits in the host interface's queue while the snoop ahead of it waits for another line's H2D data. A line that the second snoop met after its ``GO`` and before its data merges its data meanwhile and issues its DirtyEvict, and the snoop then voids it. The Interface chapter's table asks for the merged line without a write, and the top bench's ``reset`` run with seed 6 failed on it once the ports sent lines at full rate (DR-37).
      - serious
-     - A ``MERGED`` line issues no write while any snoop is in the tracker, compared or not. A snoop reaches the tracker two cycles after it arrives, and a line's data takes four to merge and issue, so every snoop that arrives before a line's data holds that line's write. The head snoop itself waits only for H2D data, a line in the decision stage or credits, none of which waits for a merged write, so no deadlock follows. Full lines (``ItoMWr``) are not held.
-     - ``wmb_top_tb +test=reset +seed=6``. The host protocol model takes each address's snoop on its own, without the block's queue, so it does not reach this case
+     - A line that turns ``MERGED`` notes which snoop queue slots hold a snoop, and issues no write until each of those snoops is answered, compared or not. Every snoop that arrives before a line's data is in the queue by then, so it holds that line's write, and snoops that arrive later do not (PF-2). The head snoop itself waits only for H2D data, a line in the decision stage or credits, none of which waits for a merged write, so no deadlock follows. Full lines (``ItoMWr``) are not held.
+     - ``wmb_top_tb +test=reset +seed=6`` and ``+test=snoop_stream``. The host protocol model takes each address's snoop on its own, without the block's queue, so it does not reach this case
 
 
 Findings of the hand-off review
@@ -320,3 +320,33 @@ Release 1.0's hand-off was read as the chip's integrator reads it, and these fau
      - minor
      - ``scripts/drc_windows.py`` maps the windows drawn. The port's check was drawn with further seeds, and the top's with further seeds on the ECO's layout until every changed cell's window was drawn.
      - run 017
+
+Findings at the pins
+--------------------
+
+Release 1.1's RTL was simulated at the block's pins against the Interface chapter, and these faults were found. The fixes changed the top's RTL and constraints, and the top was laid out again from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PF-1
+     - The D2H credit input flip-flops and counters were held in the synchronized core reset, which ends two edges after ``core_rst_n`` is sampled high, so credits returned at those two edges were lost. With the least 2 data credits advertised there, no write was issued again.
+     - serious
+     - The credit input flip-flops have no reset, and while in reset each counter holds only the credit registered at the edge before. Counting therefore starts with the credits sampled at the first edge that samples ``core_rst_n`` high.
+     - ``wmb_top_tb +test=reset_credit``, credits from that edge and from the next, and ``+test=reset``
+   * - PF-2
+     - A ``MERGED`` line waited while any snoop was in the block. A host that sends a snoop whenever it holds a snoop credit keeps the queue from emptying, so no ``DirtyEvict`` went out, all 64 buffer lines filled and every channel stalled.
+     - serious
+     - A line waits only for the snoops queued when it turned ``MERGED``, at most 4 (DR-38).
+     - ``wmb_top_tb +test=snoop_stream``
+   * - PF-3
+     - The pointer over ``MERGED`` lines moved on in every cycle, so a request credit went to whichever line it held at the time. Under load a merged line waited while hundreds of later lines were written.
+     - minor
+     - The pointer stays on its line until that line writes or leaves ``MERGED``, so ``DirtyEvict`` requests rotate over the CQIDs and at most 63 others go ahead of a waiting line.
+     - ``wmb_top_tb +test=evict_turns``

@@ -381,7 +381,7 @@ A write (``ItoMWr`` or ``DirtyEvict``) is issued with its data in the same cycle
 Credits
 ~~~~~~~
 
-Every channel is credited. After a core reset the block holds no D2H credit, and the controller returns its credits afresh. The block returns its own H2D credits one per cycle, from the fourth ``core_clk`` edge after ``core_rst_n`` is sampled high: 4 snoop credits, 4 response credits and 2 data credits. Later, it returns a credit for each slot that it frees, at most one per cycle on each channel, so a return can lag the slot by a few cycles.
+Every channel is credited. After a core reset the block holds no D2H credit, and the controller returns its credits afresh. The block counts every D2H credit from the first ``core_clk`` edge that samples ``core_rst_n`` high. The block returns its own H2D credits one per cycle, from the fourth ``core_clk`` edge after ``core_rst_n`` is sampled high: 4 snoop credits, 4 response credits and 2 data credits. Later, it returns a credit for each slot that it frees, at most one per cycle on each channel, so a return can lag the slot by a few cycles.
 
 The controller must advertise at least 2 D2H data credits. A write is issued only while the block holds at least 2 data credits, so the last one is always left for snoop data and a snoop can be answered while every write waits for the host.
 
@@ -413,7 +413,7 @@ A line is freed when its write completes, when a snoop takes its data, or on ``G
 
 A line stops taking merges in the cycle in which it is read for its write or for a snoop's data. From that cycle it counts as ``WRITE_PEND`` for every line that arrives, so a line that would have merged into it becomes the newer line instead.
 
-For each address there is at most one line in ``OWN_WAIT``, ``MERGED`` or ``WRITE_PEND`` (the older line) and at most one in ``PARKED`` or ``WAIT_RDOWN`` (the newer line). A newer line makes no request until the older line is freed. A line's first request (``ItoMWr`` or ``RdOwn``) goes out in grant order, so a line that waits for credit or for its older line holds back the first requests granted after it. A ``DirtyEvict`` of a ``MERGED`` line does not wait in that order, and ``DirtyEvict`` requests take turns among themselves.
+For each address there is at most one line in ``OWN_WAIT``, ``MERGED`` or ``WRITE_PEND`` (the older line) and at most one in ``PARKED`` or ``WAIT_RDOWN`` (the newer line). A newer line makes no request until the older line is freed. A line's first request (``ItoMWr`` or ``RdOwn``) goes out in grant order, so a line that waits for credit or for its older line holds back the first requests granted after it. A ``DirtyEvict`` of a ``MERGED`` line does not wait in that order, and ``DirtyEvict`` requests take turns among themselves in CQID order. Each goes to the first waiting ``MERGED`` line above the CQID last written in this way, wrapping from 63 to 0, so at most 63 others are written ahead of a waiting line.
 
 Every buffer line is held from its grant until its write completes. The full rate of one line per core cycle needs the controller to complete writes within 57 core cycles (67 ns) of their issue. With a longer completion time of C cycles the rate is 64/(C + 7) lines per cycle. The 7 cycles run from a line's grant to its issue and from its completion to the buffer line's next grant.
 
@@ -461,7 +461,7 @@ A snoop never waits for a D2H request or its credit. It may wait for a response 
 
 Snoops are answered in the order they arrive, and a second snoop of one address sees the state that the first left. The controller delivers every H2D response and H2D data before any snoop that the host sent after it. Within one cycle the block applies, in this order: H2D responses, H2D data, the snoop, then the granted line. A response that arrives after a snoop is applied after that snoop has been answered. A granted line never merges into a line that a snoop frees in the same cycle. It starts a new line.
 
-A ``MERGED`` line issues no write while any snoop waits in the block, and a snoop that matches it takes its data. This holds for a snoop queued behind another, so a snoop that arrives before a line's data always finds the line unwritten. A line whose data arrived before the snoop may still issue its write in the two cycles before the snoop reaches the tracker, and the snoop then finds it in ``WRITE_PEND``. Once a snoop has voided a ``WRITE_PEND`` line, a later snoop of that address finds no owned line. The void takes effect in the controller in the cycle of the snoop response. ``RspIFwdM`` is also the answer for an ``ItoMWr`` in ``WRITE_PEND``, although the block did not own that line before the write. The host takes no snoop answer as a reason to send a ``RdOwn``'s data early, and it never lets a snoop overtake a ``GO`` that it sent earlier.
+A ``MERGED`` line issues no write while a snoop that the block received before the line turned ``MERGED`` waits in the block, and a snoop that matches it takes its data. This holds for a snoop queued behind another, so a snoop that arrives before a line's data always finds the line unwritten. Snoops received later do not hold the line. At most 4 snoops can wait (the block's snoop credits), so once they are answered a ``MERGED`` line waits only for its turn among the ``DirtyEvict`` requests (at most 63 others) and for write credit. A line whose data arrived before a snoop may issue its write before the snoop reaches the tracker, and the snoop then finds it in ``WRITE_PEND``. Once a snoop has voided a ``WRITE_PEND`` line, a later snoop of that address finds no owned line. The void takes effect in the controller in the cycle of the snoop response. ``RspIFwdM`` is also the answer for an ``ItoMWr`` in ``WRITE_PEND``, although the block did not own that line before the write. The host takes no snoop answer as a reason to send a ``RdOwn``'s data early, and it never lets a snoop overtake a ``GO`` that it sent earlier.
 
 H2D data that arrives before ``GO`` is kept and merged, and a snoop in between is answered ``RspIHitI``. The host never sends data with or before ``GO_Err``. A host message for a CQID that does not expect it (a ``GO`` or data for a free line, a second ``GO``, data for a line that has not issued ``RdOwn``) is ignored. ``HOST_ERRORS`` counts every ``GO_Err``, also one that is otherwise ignored.
 

@@ -183,7 +183,7 @@ A snoop never waits for a D2H request or its credit. It is answered from the old
 - A line in ``MERGED`` is forwarded and freed without a write.
 - A line in ``WRITE_PEND`` is forwarded, and ``d2h_rsp_void`` marks the write's CQID so that the controller keeps the stale write from memory. The line stays until its write completes.
 
-Snoops are taken one at a time in the order they arrive, and a ``MERGED`` line issues no write while any snoop is in the block, so a snoop that waits behind another still finds a line that it met before the line's data unwritten (design review DR-38). A line in ``WRITE_PEND`` whose write has been voided no longer owns its address. A later snoop to it is answered ``RspIHitI``, because forwarding the line a second time would overwrite bytes that the host may have changed since.
+Snoops are taken one at a time in the order they arrive. When a line turns ``MERGED``, it notes which of the 4 snoop queue slots hold a snoop, and it issues no write until each of those snoops has been answered. A snoop that waits behind another therefore still finds a line that it met before the line's data unwritten (design review DR-38), while snoops that arrive later never hold the line. A merged line's write thus waits for at most 4 snoops, and then for its turn among the ``DirtyEvict`` requests, which rotate over the CQIDs and hold their place on a line until it writes or leaves ``MERGED``. A line in ``WRITE_PEND`` whose write has been voided no longer owns its address. A later snoop to it is answered ``RspIHitI``, because forwarding the line a second time would overwrite bytes that the host may have changed since.
 
 Host interface
 ~~~~~~~~~~~~~~
