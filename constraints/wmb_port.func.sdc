@@ -70,19 +70,20 @@ set_output_delay {*}$core_outside -max 738 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Resets
-# Bound each asynchronous reset to one period of its own clock, less the wire from the top's pin
-# (150 ps over the spine, 50 ps at the channel edge), and leave hold out, because each goes
-# straight into a two-flop synchronizer.
-# Clock each reset input at its own clock too, so that the synchronizer's first stage is a
-# constrained endpoint. The maximum delay below takes the place of this setup check.
-set_input_delay -clock core_clk 0 [get_ports core_rst_n]
-set_input_delay -clock ch_clk 0 [get_ports ch_rst_n]
-set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency 1026 -from [get_ports core_rst_n]
+# Bound each asynchronous reset to one period of its own clock and leave hold out, because each
+# goes straight into a two-flop synchronizer. Each starts at the arrival that the top's
+# constraints hold at this pin: 400 ps along the spine for core_rst_n and ring_rst_n, and the
+# channel budget plus 150 ps for ch_rst_n.
+# The input delays also clock each reset input, so that the synchronizer's first stage is a
+# constrained endpoint. The maximum delays take the place of these setup checks.
+set_input_delay -clock core_clk 400 [get_ports core_rst_n]
+set_input_delay -clock ch_clk 1400 [get_ports ch_rst_n]
+set_input_delay -clock ring_clk 400 [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency 1176 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 2450 -from [get_ports ch_rst_n]
+set_max_delay -ignore_clock_latency 2500 -from [get_ports ch_rst_n]
 set_false_path -hold -from [get_ports ch_rst_n] -to [get_clocks ch_clk]
-set_max_delay -ignore_clock_latency 9850 -from [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks ring_clk]
 
 # Crossings

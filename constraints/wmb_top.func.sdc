@@ -105,10 +105,17 @@ foreach channel {0 1 2 3 4 5 6 7} {
     set_false_path -hold -from [get_ports ch${channel}_rst_n]
 }
 
-# End the reset paths at the ports' pins, where each port's own constraints take over. The
-# port's views carry no check on these pins, so without this they would be unconstrained. The
-# 150 ps is the spine's wire, as the port's reset budgets assume.
-set_max_delay -ignore_clock_latency 150 -to [get_pins {u_port*/core_rst_n u_port*/ring_rst_n u_port*/ch_rst_n}]
+# Bound each reset's wire from its die pin to the ports' pins by the arrival that each port's
+# constraints take as its reset input delay: 400 ps along the spine for core_rst_n and
+# ring_rst_n, and the channel budget plus 150 ps for a channel reset. A channel reset's wire is
+# short, but it also carries the hold buffers that shift mode needs at the port's pin. Each bound
+# names both ends, because a -from exception outranks a -to exception and the whole-period
+# bounds above would otherwise hold.
+set_max_delay -ignore_clock_latency 400 -from [get_ports core_rst_n] -to [get_pins u_port*/core_rst_n]
+set_max_delay -ignore_clock_latency 400 -from [get_ports ring_rst_n] -to [get_pins u_port*/ring_rst_n]
+foreach channel {0 1 2 3 4 5 6 7} {
+    set_max_delay -ignore_clock_latency 1400 -from [get_ports ch${channel}_rst_n] -to [get_pins u_port${channel}/ch_rst_n]
+}
 set_false_path -hold -to [get_pins {u_port*/core_rst_n u_port*/ring_rst_n u_port*/ch_rst_n}]
 
 # Crossings

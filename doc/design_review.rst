@@ -350,3 +350,8 @@ Release 1.1's RTL was simulated at the block's pins against the Interface chapte
      - minor
      - The pointer stays on its line until that line writes or leaves ``MERGED``, so ``DirtyEvict`` requests rotate over the CQIDs and at most 63 others go ahead of a waiting line.
      - ``wmb_top_tb +test=evict_turns``
+   * - PF-4
+     - The top's bound on the reset wires to the ports' pins was outranked by the whole-period bounds from the reset pins, so neither level's sign-off held its share of a reset path. ``core_rst_n`` reached ``u_port0`` with about 730 ps of wire, where the port's bound leaves the top 150 ps.
+     - minor
+     - The top bounds each reset from its die pin to the ports' pins by the arrival that the port takes as its reset input delay: 400 ps for ``core_rst_n`` and ``ring_rst_n``, and 150 ps after the locked 1.25 ns for a channel reset (Specification, section Port budgets).
+     - ``make reset-budget-top`` on the routed top, and ``make reset-budget-fails`` with the old bound

@@ -608,6 +608,8 @@ The block's working constraints in ``constraints/`` find that register when they
 
 If you time the block by its Liberty views, where these registers are not visible, count the same budgets from the clock pin plus the midpoint of the register's early and late arrival at your corner, as the table gives it. Note that ``LEVEL.latency.csv`` gives a lower mean latency than these midpoints (the top's ``core_clk`` 469.3 ps at SS against 494.3 ps, the port's 228.6 ps against 237.6 ps). The two sessions count their registers differently, and the difference has not been traced yet, so take the budgets from the table above.
 
+Each level's constraints hold its own share of a reset path. The top bounds each reset from its die pin to the ports' pins within 400 ps for ``core_rst_n`` and ``ring_rst_n``, and within 1,400 ps of the channel clock's edge for ``chN_rst_n``, whose die pin carries the 1,250 ps channel budget. Each port's constraints take those arrivals as input delays on its reset pins and bound each reset to one period of its clock from there. If you sign off with both levels' hand-off constraints and views, the two levels together hold every reset path within one period.
+
 In release 1.1's check the largest difference of any group was 0.3 ps in the port and 0.7 ps in the top (``func`` at FF and ``shift`` at SS). The ports that case analysis holds in a mode, and the unread ``h2d_req_opcode`` inputs, start no path and are left out on both sides.
 
 Views against flat timing

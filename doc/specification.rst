@@ -881,6 +881,16 @@ The port's own budgets are derived from the top's and from the spine's wire dela
      -
      - 600 ps
      - the top's grant register to the port pin across the spine. The port keeps 541 ps
+   * - ``core_rst_n`` and ``ring_rst_n`` in
+     - one period of the reset's clock from the die pin to the synchronizers
+     - arriving at 400 ps, one period in all
+     - the top's share is 400 ps from the die pin to every port's pin, along the spine. The farthest port pin is about 400 um from the die pin
+   * - ``ch*_rst_n`` in
+     - 1.25 ns in, 2.5 ns in all to the synchronizers
+     - arriving at 1.40 ns, 2.5 ns in all
+     - the top's share is 150 ps. The wire from the die pin is short, but it also carries the hold buffers that shift mode needs at the port's pin
+
+Each level's sign-off holds its own share of a reset path: the top bounds each reset from its die pin to the ports' pins by the port's arrival, and the port takes that arrival as its reset input delay.
 
 The 850 ps and 600 ps spine figures are estimates and are checked on the placed top.
 

@@ -8,7 +8,8 @@ LAYOUT_CHECK_CORNERS := SS TT FF
 
 .PHONY: layout-checks-port layout-checks-top layout-checks-fail-port flat-timing flat-timing-port flat-timing-shell-port \
 	clock-tree-port clock-slew-port cell-mix-port utilization-port \
-	clock-tree-top clock-tree-hierarchy clock-slew-top cell-mix-top channels-top ir-drop-top ir-drop-top-added layout-checks-fail-top
+	clock-tree-top clock-tree-hierarchy clock-slew-top cell-mix-top channels-top ir-drop-top ir-drop-top-added layout-checks-fail-top \
+	reset-budget-top reset-budget-fails
 
 # Checks run in the router unless a target names another tool
 LAYOUT_CHECK_TOOL = $(PNR)
@@ -107,7 +108,7 @@ HIERARCHY_TIMING = SCOPE=hierarchy DESIGN=wmb_top \
 
 # Top and hierarchy checks
 # Until the top is routed these stop on its missing final files.
-layout-checks-top: channels-top clock-tree-top clock-tree-hierarchy clock-slew-top cell-mix-top flat-timing ir-drop-top
+layout-checks-top: channels-top clock-tree-top clock-tree-hierarchy clock-slew-top cell-mix-top flat-timing reset-budget-top ir-drop-top
 
 channels-top:
 	$(call layout_check,channels_top,scripts/check_channels.tcl,$(TOP_CHECKS)/channels.log,SCOPE=top DB=$(abspath $(TOP_PLACED_DB)))
@@ -150,6 +151,18 @@ ir-drop-top:
 # sign-off counts it, to hold the check against sign-off's figures
 ir-drop-top-added:
 	$(call layout_check,ir_drop_top,scripts/check_ir_drop.tcl,$(TOP_CHECKS)/ir_drop_added.log,$(TOP_IR_DROP) SOURCES=$(abspath $(TOP_SOURCES)) MEMORY_POWER=added CHECK_DIR=$(abspath $(TOP_CHECKS))/added)
+
+# Reset wires at the top against the share that the port's bounds leave
+TOP_RESET_BUDGET = $(TOP_LAYOUT) PORT_SDC=$(abspath $(PORT_SDC))
+
+reset-budget-top:
+	$(call layout_check,reset_budget_top,scripts/check_reset_budget.tcl,$(TOP_CHECKS)/reset_budget.log,$(TOP_RESET_BUDGET))
+
+# The top's constraints with the old bound, which names only the ports' pins
+reset-budget-fails:
+	@mkdir -p $(LAYOUT_BAD_DIR)
+	@sed -f tests/cases/wmb_top_reset_to_only.sed $(TOP_SDC) > $(LAYOUT_BAD_DIR)/wmb_top.func.reset_to_only.sdc
+	$(call refused_case,reset_budget_top,scripts/check_reset_budget.tcl,$(LAYOUT_BAD_DIR)/reset_budget_to_only.log,$(TOP_RESET_BUDGET) SDC=$(abspath $(LAYOUT_BAD_DIR))/wmb_top.func.reset_to_only.sdc,wmb_top_reset_to_only.sed,required [0-9.]+ ps. not the)
 
 flat-timing: $(foreach corner,$(LAYOUT_CHECK_CORNERS),flat-timing-hierarchy-$(corner))
 

@@ -171,7 +171,7 @@ proc read_checked_constraints {path mode} {
   set dropped 0
   set after_reset_pin 0
   foreach line [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} $sdc_log] {
-    set reset_pin [expr {$::scope eq "view" && [string match *STA-0363* $line] && [regexp {'u_port\*/(core|ring|ch)_rst_n'} $line]}]
+    set reset_pin [expr {$::scope eq "view" && [string match *STA-0363* $line] && [regexp {'u_port[0-7*]/(core|ring|ch)_rst_n'} $line]}]
     set dropped_bound [expr {$after_reset_pin && [regexp {STA-0473\] set_(max_delay|false_path) does nothing} $line]}]
     set after_reset_pin $reset_pin
     if {$reset_pin || $dropped_bound} {

@@ -25,8 +25,8 @@ source scripts/steps.sh
 step build make handoff THREADS="$threads"
 
 # Start the top's sign-off beside the rest
-# The top that is handed off is the boundary ECO on release 1.0's top, which
-# the build step makes from release 1.0's final database. Its timing audits
+# The top that is handed off is the boundary ECO on the routed top, which
+# the build step makes from the top's final database. Its timing audits
 # trace each of the top's ports by itself on one thread for hours, so every
 # step that does not read its results runs meanwhile.
 start_step top-signoff signoff run signoff/wmb_top_eco.toml -j "$jobs" "${signoff_flags[@]}"
@@ -46,6 +46,7 @@ step clock_slew_top make clock-slew-top THREADS="$threads"
 step cell_mix_top make cell-mix-top THREADS="$threads"
 step channels_top make channels-top THREADS="$threads"
 step flat_timing make flat-timing THREADS="$threads"
+step reset_budget_top make reset-budget-top THREADS="$threads"
 
 # Build the top again from the port's hand-off views alone, and time its views against flat timing
 step top_from_views make top-from-views THREADS="$threads"
@@ -58,7 +59,7 @@ step handoff_sdc_check make handoff-sdc-check THREADS="$threads"
 step cell_counts make cell-counts THREADS="$threads"
 
 # See every check refuse its bad case
-step checks_refuse make -k scan-shift-fails-port xcheck-fails layout-checks-fail-port freeze-check-fails cell-counts-fail views-timing-fails-top handoff-sdc-fails THREADS="$threads"
+step checks_refuse make -k scan-shift-fails-port xcheck-fails layout-checks-fail-port freeze-check-fails cell-counts-fail views-timing-fails-top handoff-sdc-fails reset-budget-fails THREADS="$threads"
 
 # Wait for the top's sign-off, and check its IR drop with the memories at their specified power
 # The top's bad cases include one of the IR check, which reads the same power.
