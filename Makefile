@@ -5,7 +5,7 @@ BUILD := build
 PORT_DIR := $(BUILD)/wmb_port
 TOP_DIR := $(BUILD)/wmb_top
 
-# The top that is handed off and checked: the boundary ECO on release 1.0's top
+# The top that is handed off and checked: the boundary ECO on the routed top
 ECO_DIR := $(BUILD)/wmb_top_eco
 TOP_FINAL_DIR ?= $(ECO_DIR)
 

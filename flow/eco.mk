@@ -1,7 +1,7 @@
-# Boundary ECO on release 1.0's routed top
-# The ECO reads the top's final database and extraction, which the stages in
-# flow.mk still build exactly as release 1.0 did, and writes its own layout and
-# views to ECO_DIR with the same file names.
+# Boundary ECO on the routed top
+# The ECO reads the top's final database and extraction from the stages in
+# flow.mk, and writes its own layout and views to ECO_DIR with the same file
+# names.
 
 .PHONY: eco-boundary gds-eco views-eco
 

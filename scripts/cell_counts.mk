@@ -26,7 +26,7 @@ cell-counts: cell-counts-port cell-counts-top
 cell-counts-port:
 	$(call count_cells,wmb_port,$(PORT_DIR),$(PORT_COUNT_STAGES),$(CELL_COUNT_LEFS))
 
-# The boundary ECO's routed and filled layouts follow release 1.0's stages
+# The boundary ECO's routed and filled layouts follow the top's own stages
 # under names of their own, which the counts take from the file names.
 cell-counts-top:
 	@ln -sfn $(abspath $(ECO_DIR))/7_eco.def $(TOP_DIR)/9_boundary_eco.def

@@ -1,4 +1,4 @@
-# Top sign-off settings shared by release 1.0's top and its boundary ECO
+# Top sign-off settings shared by the routed top and its boundary ECO
 
 [[mode]]
 name = "func"

@@ -8,7 +8,7 @@ source $flow_dir/common/reports.tcl
 source $flow_dir/common/tree_reports.tcl
 set_thread_count $::env(THREADS)
 
-# Read release 1.0's final top with its extracted parasitics
+# Read the final top with its extracted parasitics
 source $flow_dir/common/kit_corners.tcl
 source $flow_dir/top/port_views_corners.tcl
 read_db $::env(START_DB)

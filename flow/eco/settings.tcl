@@ -2,7 +2,7 @@
 
 # Pins that get a boundary buffer
 # Host and ring data pins only: clocks and resets keep their trees and
-# synchronizers as release 1.0 built them.
+# synchronizers as the top's flow built them.
 set boundary_pin_pattern {^(h2d_|d2h_|ring_in_|ring_out_)}
 
 # Farthest a pin's first or last cell may stand, pin centre to cell centre in um
