@@ -63,7 +63,9 @@ VIEWS_ECO_DIR := $(BUILD)/from_views/wmb_top_eco
 FROM_VIEWS_FILES = 8_final.def 7_eco.spef 8_final.gds wmb_top.lef wmb_top.latency.csv wmb_top.scheduled_skew.csv \
 	$(foreach corner,$(PORT_CORNERS),wmb_top_$(corner).lib)
 
-top-from-views: handoff
+# The top's own GDS and views, before the boundary ECO, are built first, since
+# handoff reads only the ECO's and they could otherwise stand from an earlier layout.
+top-from-views: handoff $(TOP_DIR)/8_final.gds $(TOP_DIR)/wmb_top.lef
 	@$(MAKE) --no-print-directory TOP_DIR=$(VIEWS_TOP_DIR) ECO_DIR=$(VIEWS_ECO_DIR) PORT_VIEWS=$(HANDOFF)/wmb_port \
 		PORT_GDS=$(HANDOFF)/wmb_port/wmb_port.gds PORT_NETLIST=$(HANDOFF)/wmb_port/wmb_port.v \
 		PORT_SPEF=$(HANDOFF)/wmb_port/wmb_port_SS.spef $(VIEWS_TOP_DIR)/8_final.gds $(VIEWS_TOP_DIR)/wmb_top.lef \
