@@ -139,8 +139,11 @@ proc read_arrivals {path} {
 # Pick the reference register of one clock
 # At each corner alone the working constraints count from the sink nearest
 # that corner's mean, and the corners disagree on which. The hand-off names
-# one sink for all of them, the one whose early and late arrivals stay
-# closest to those of each corner's own nearest sink.
+# one sink for all of them, and moves the budgets that count from it by its
+# mean offset from each corner's own nearest sink, the late arrival for the
+# maximum delays and the early one for the minimum delays. The sink is the
+# one whose offsets spread least over the corners, to 0.1 ps, and then the
+# one with the smallest offset.
 proc pick_reference {clock corners arrivals} {
   set names {}
   foreach corner $corners {
@@ -169,23 +172,46 @@ proc pick_reference {clock corners arrivals} {
   }
   set chosen ""
   foreach name $names {
-    set gap 0.0
-    foreach corner $corners {
-      foreach own [dict get $arrivals $corner [list $clock $name]] other [dict get $reference nearest_times $corner] {
-        set gap [expr {max($gap, abs($own - $other))}]
-      }
+    set offsets {}
+    set spread 0.0
+    foreach index {0 1} {
+      set differences [lmap corner $corners {
+        expr {[lindex [dict get $arrivals $corner [list $clock $name]] $index] - [lindex [dict get $reference nearest_times $corner] $index]}
+      }]
+      set low [tcl::mathfunc::min {*}$differences]
+      set high [tcl::mathfunc::max {*}$differences]
+      lappend offsets [expr {($low + $high) / 2.0}]
+      set spread [expr {max($spread, ($high - $low) / 2.0)}]
     }
-    if {$chosen eq "" || $gap < $chosen_gap} {
+    set key [list [expr {round($spread * 10.0)}] [expr {max(abs([lindex $offsets 0]), abs([lindex $offsets 1]))}]]
+    if {$chosen eq "" || [lindex $key 0] < [lindex $chosen_key 0] ||
+        ([lindex $key 0] == [lindex $chosen_key 0] && [lindex $key 1] < [lindex $chosen_key 1])} {
       set chosen $name
-      set chosen_gap $gap
+      set chosen_key $key
+      set chosen_offsets $offsets
+      set chosen_spread $spread
     }
   }
   dict set reference pin $chosen
-  dict set reference gap $chosen_gap
+  dict set reference gap $chosen_spread
+  dict set reference early_offset [lindex $chosen_offsets 0]
+  dict set reference late_offset [lindex $chosen_offsets 1]
   foreach corner $corners {
     dict set reference times $corner [dict get $arrivals $corner [list $clock $chosen]]
   }
   return $reference
+}
+
+# Move one budget by the reference's offset
+# An input's maximum delay counts from the late arrival and its minimum from
+# the early one, and an output's likewise, with the opposite sign.
+proc moved_budget {line reference} {
+  if {![regexp {^(\s*set_(input|output)_delay\s+\S+\s+)-(max|min)\s+([-0-9.]+)(\s.*)$} $line -> head direction bound value tail]} {
+    refuse "cannot move the budget of: $line"
+  }
+  set offset [dict get $reference [expr {$bound eq "max" ? "late_offset" : "early_offset"}]]
+  set moved [expr {$direction eq "input" ? $value - $offset : $value + $offset}]
+  return [format "%s-%s %s%s" $head $bound [string trimright [string trimright [format %.2f $moved] 0] .] $tail]
 }
 
 proc join_words {items} {
@@ -201,8 +227,12 @@ proc reference_comment {reference corners} {
     Its clock arrives at [join_words $arrivals], against mean arrivals of [join_words $means] ps over [dict get $reference sinks] registers.\
     [expr {[llength [lsort -unique [dict values [dict get $reference nearest]]]] == 1 ?
       "It is the register nearest the mean at every corner." :
-      "The register nearest the mean differs from corner to corner, so this one was chosen for staying within\
-      [format %.2f [dict get $reference gap]] ps of that register's early and late arrival at every corner."}]"
+      "The register nearest the mean differs from corner to corner. This one keeps the steadiest offset\
+      from it, [format %+.2f [dict get $reference late_offset]] ps on the late arrival and\
+      [format %+.2f [dict get $reference early_offset]] ps on the early one. Each budget below is therefore\
+      the working budget less the offset for an input and plus the offset for an output, by the late offset\
+      for a maximum delay and the early one for a minimum, which matches that register's timing within\
+      [format %.2f [dict get $reference gap]] ps at every corner."}]"
   set lines {}
   set line "#"
   foreach word [regexp -all -inline {\S+} $text] {
@@ -237,17 +267,20 @@ proc write_handoff {} {
     if {[regexp {^(\s*)set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> indent variable clock]} {
       set reference [pick_reference $clock $corners $arrivals]
       set pin [dict get $reference pin]
-      dict set references $variable [list $clock $pin]
+      dict set references $variable [list $clock $pin $reference]
       foreach comment [reference_comment $reference $corners] { lappend out "$indent$comment" }
       foreach corner $corners {
         say [format "%s %s %s at %s: %s nearest the mean alone, %.2f to %.2f ps, mean %.2f ps" $level $mode $clock $corner \
           [dict get $reference nearest $corner] {*}[dict get $reference nearest_times $corner] [dict get $reference mean $corner]]
       }
-      say [format "%s %s %s chosen: %s, within %.2f ps of each corner's nearest register" $level $mode $clock $pin [dict get $reference gap]]
+      say [format "%s %s %s chosen: %s, offsets %+.2f ps late and %+.2f ps early, within %.2f ps of each corner's nearest register after them" \
+        $level $mode $clock $pin [dict get $reference late_offset] [dict get $reference early_offset] [dict get $reference gap]]
       continue
     }
     dict for {variable entry} $references {
-      lassign $entry clock pin
+      lassign $entry clock pin reference
+      if {[string first "{*}\$$variable" $line] < 0} { continue }
+      set line [moved_budget $line $reference]
       set line [string map [list "{*}\$$variable" "-clock $clock -reference_pin \[get_pins {$pin}\]"] $line]
     }
     if {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$} $line]} { refuse "$source_sdc has a line left unresolved: $line" }
