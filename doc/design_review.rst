@@ -288,7 +288,7 @@ Release 1.0's hand-off was read as the chip's integrator reads it, and these fau
    * - RV-6
      - The hand-off constraints of both levels source the sign-off command's helper by its install path and find the reference register of the host, ring and scan budgets at run time, so they do not read in a timer without that install.
      - serious
-     - ``make handoff`` writes stand-alone copies of both levels' constraints (``scripts/write_handoff_sdc.tcl``). Each budget counts from the clock pin of a named register, chosen from one session a corner at SS, TT and FF as the register that stays closest to each corner's register nearest the mean arrival, and a comment gives its arrivals. The working constraints keep the helper.
+     - ``make handoff`` writes stand-alone copies of both levels' constraints (``scripts/write_handoff_sdc.tcl``). Each budget counts from the clock pin of a named register, chosen from one session a corner at SS, TT and FF as the register whose offset from each corner's register nearest the mean arrival is steadiest, and is moved by that offset. A comment gives its arrivals and offsets. The working constraints keep the helper.
      - ``make handoff-sdc-check`` at SS and FF in both modes, with the sign-off install hidden from the timer, and ``make handoff-sdc-fails`` (run 017)
    * - RV-7
      - The top's Liberty views were 7.1 ps more pessimistic than flat timing on host input setup at SS and 5.6 ps on ring output setup, against 5.0 ps. A view lumps the routed net from an input pin to its first cell into one pin capacitance (up to 18.7 fF, with the first cell 81 um from its pin), and the port's own view, inside the top's, added 3.2 ps on the ring outputs.

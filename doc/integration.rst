@@ -305,7 +305,7 @@ Timing at the boundary
 
 Every minimum delay is 0 ps, and the resets have no hold check, because each goes straight into a two-flop synchronizer. The budgets assume a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on every output. The timing views are written without the driving cell, so your own drivers and loads apply.
 
-Every host and ring data pin has its first or last cell within 9 um of it, centre to centre, so the net between the pin and the block's buffer is short and a view's pin capacitance is close to what your driver sees. The rows begin 2.16 um inside the die, and the ring outputs, which stand below the first row of the spine at the west edge, have their buffers 6 to 9 um away. The release 1.1 top gained 115 such buffers (``BUFx4f_ASAP7_75t_L``) at the host inputs whose first cell stood up to 81 um away, so the largest host input capacitance in the SS view fell from 18.7 fF to 2.7 fF. The clock pins keep their trees as release 1.0 built them: ``core_clk`` presents 11.7 fF and ``ring_clk`` 10.5 fF.
+Every host and ring data pin has its first or last cell within 9 um of it, centre to centre, so the net between the pin and the block's buffer is short and a view's pin capacitance is close to what your driver sees. The rows begin 2.16 um inside the die, and the ring outputs, which stand below the first row of the spine at the west edge, have their buffers 6 to 9 um away. The boundary stage puts such a buffer (``BUFx4f_ASAP7_75t_L``) at 103 host inputs whose first cell stood up to 81 um away, and the largest host input capacitance in the SS view is 2.4 fF (run 018). The clock pins keep their trees as the flow builds them: ``core_clk`` presents 11.8 fF and ``ring_clk`` 9.6 fF.
 
 You must take every reset input as asynchronous at the chip and set no timing check on it against a clock. The block bounds each reset from its pin to its synchronizer with a maximum delay that ignores clock latency. A Liberty view can't carry that exception, so the reset arcs of the views show the capture latency as a negative setup time and mean nothing at the chip.
 
@@ -555,11 +555,11 @@ The text views (abstracts and tables) are also committed in ``views/``, and sign
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-The hand-off constraints read in any SDC timer without other files. The host, ring and scan budgets count from the clock pin of one named register of the block, by ``-reference_pin``, and a comment above each group names the register, its early and late clock arrival at SS, TT and FF, and the mean arrival of the clock's registers that it stands for. The register nearest the mean differs from corner to corner, so the one written is the register that stays closest to each corner's nearest one. It lies within 0.76 ps of them at every corner (the top's ``scan_clk``), and within 0.32 ps in the port. The rest of each file equals the working constraints, without the ``source`` line.
+The hand-off constraints read in any SDC timer without other files. The host, ring and scan budgets count from the clock pin of one named register of the block, by ``-reference_pin``, and a comment above each group names the register, its early and late clock arrival at SS, TT and FF, and the mean arrival of the clock's registers that it stands for. The register nearest the mean differs from corner to corner, so the file names the register whose offset from each corner's nearest one is steadiest, and moves every budget that counts from it by that offset: the late offset for a maximum delay and the early one for a minimum, taken off an input's delay and added to an output's. Its timing then matches each corner's nearest register within 0.04 ps for the port's ``core_clk`` and ``ring_clk``, 0.10 ps for the port's ``scan_clk``, 0.29 ps and 0.04 ps for the top's ``core_clk`` and ``ring_clk``, and 0.63 ps for the top's ``scan_clk``, whose offsets are the largest (-9.75 ps late, -7.76 ps early). The rest of each file equals the working constraints, without the ``source`` line.
 
 The block's working constraints in ``constraints/`` find that register when they are read, with the sign-off command's helper, as its documentation prescribes. ``make handoff-sdc-check`` times each level's hand-off netlist and SPEF at SS and FF twice, once with the working constraints and the helper, and once with the hand-off file in a plain timer that cannot see the sign-off install. The hand-off file must read without a warning, and every group of pins must keep its worst setup and hold slack within 1.0 ps.
 
-.. list-table:: Reference registers of the hand-off constraints, clock arrival early to late in ps (release 1.1, run 017)
+.. list-table:: Reference registers of the hand-off constraints, clock arrival early to late in ps (run 018)
    :header-rows: 1
    :widths: 13 10 33 15 15 14
 
@@ -571,53 +571,53 @@ The block's working constraints in ``constraints/`` find that register when they
      - FF
    * - port, func
      - ``core_clk``
-     - ``u_evict.queue_entry[56][5]$_DFFE_PP_``
-     - 215.8 to 259.3
-     - 155.6 to 185.1
-     - 123.0 to 144.8
+     - ``u_lookup.line_pending[53]$_DFFE_PP_``
+     - 213.4 to 257.1
+     - 153.7 to 183.1
+     - 121.3 to 142.9
    * - port, func
      - ``ring_clk``
-     - ``u_ring_node.held_addr[3]$_DFFE_PP_``
-     - 222.1 to 260.0
-     - 163.1 to 189.6
-     - 128.7 to 148.7
+     - ``u_ring_node.ring_out_data[21]$_DFF_P_``
+     - 208.3 to 244.1
+     - 152.9 to 178.0
+     - 120.7 to 139.6
    * - port, shift
      - ``scan_clk``
-     - ``u_evict.line_data[467]$_DFFE_PP_``
-     - 233.2 to 277.2
-     - 167.3 to 197.0
-     - 132.0 to 154.0
+     - ``u_lookup.w_lanes[3]$_DFF_P_``
+     - 228.6 to 272.4
+     - 164.0 to 193.3
+     - 129.2 to 150.9
    * - top, func
      - ``core_clk``
-     - ``u_tracker.entry_store[11].entry_mask[34]$_DFF_P_``
-     - 458.6 to 529.9
-     - 334.4 to 384.7
-     - 263.6 to 301.9
+     - ``u_host_if.snoop_slot[3].slot_snoop[21]$_DFF_P_``
+     - 408.0 to 472.1
+     - 298.3 to 343.5
+     - 235.8 to 270.5
    * - top, func
      - ``ring_clk``
-     - ``u_ring_node.response_data[25]$_DFFE_PP_``
-     - 386.1 to 443.9
-     - 282.8 to 323.9
-     - 223.0 to 254.1
+     - ``u_ring_node.held_data[8]$_DFFE_PP_``
+     - 374.5 to 433.4
+     - 274.1 to 315.5
+     - 216.1 to 247.2
    * - top, shift
      - ``scan_clk``
-     - ``u_host_if.d2h_data_data[225]$_DFF_P_``
-     - 471.7 to 545.0
-     - 354.7 to 407.9
-     - 288.4 to 330.6
+     - ``u_arbiter.line_data[385]$_DFF_P_``
+     - 484.4 to 559.5
+     - 357.4 to 411.2
+     - 285.5 to 327.0
 
-If you time the block by its Liberty views, where these registers are not visible, count the same budgets from the clock pin plus the midpoint of the register's early and late arrival at your corner, as the table gives it. Note that ``LEVEL.latency.csv`` gives a lower mean latency than these midpoints (the top's ``core_clk`` 469.3 ps at SS against 494.3 ps, the port's 228.6 ps against 237.6 ps). The two sessions count their registers differently, and the difference has not been traced yet, so take the budgets from the table above.
+If you time the block by its Liberty views, where these registers are not visible, count the same budgets from the clock pin plus the midpoint of the register's early and late arrival at your corner, as the table gives it. Note that ``LEVEL.latency.csv`` gives a lower mean latency than these midpoints (the top's ``core_clk`` 415.6 ps at SS against 440.1 ps, the port's 226.0 ps against 235.3 ps). The two sessions count their registers differently, and the difference has not been traced yet, so take the budgets from the table above.
 
 Each level's constraints hold its own share of a reset path. The top bounds each reset from its die pin to the ports' pins within 400 ps for ``core_rst_n`` and ``ring_rst_n``, and within 1,400 ps of the channel clock's edge for ``chN_rst_n``, whose die pin carries the 1,250 ps channel budget. Each port's constraints take those arrivals as input delays on its reset pins and bound each reset to one period of its clock from there. If you sign off with both levels' hand-off constraints and views, the two levels together hold every reset path within one period.
 
-In release 1.1's check the largest difference of any group was 0.3 ps in the port and 0.7 ps in the top (``func`` at FF and ``shift`` at SS). The ports that case analysis holds in a mode, and the unread ``h2d_req_opcode`` inputs, start no path and are left out on both sides.
+In run 018's check the largest difference of any group was 0.1 ps in the port and 0.6 ps in the top (``shift`` at FF, host input hold). The ports that case analysis holds in a mode, and the unread ``h2d_req_opcode`` inputs, start no path and are left out on both sides.
 
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's views were timed against flat timing of both levels' netlists and extractions at the top's pins, with the same budgets, counted from the same reference arrivals, and without the reconvergence credit that flat timing takes between a boundary register and the reference register on the block's own tree, since a register of yours shares no clock path with the block below its pin. Every group of pins agrees within 5.0 ps at SS, TT and FF. The largest difference is 4.4 ps on host output setup at SS, where the view is the more pessimistic. Its paths were not traced. The ``core_clk`` pin still carries its routed net to the root of the block's tree as one capacitance in the view (11.7 fF), which your clock driver sees whole, because the clock tree was kept as release 1.0 built it.
+The top's views were timed against flat timing of both levels' netlists and extractions at the top's pins, with the same budgets, counted from the same reference arrivals, and without the reconvergence credit that flat timing takes between a boundary register and the reference register on the block's own tree, since a register of yours shares no clock path with the block below its pin. Every group of pins agrees within 5.0 ps at SS, TT and FF (run 018). The largest difference is 4.2 ps on scan input setup at SS, where the view is the more pessimistic. Its paths were not traced. The ``core_clk`` pin carries its routed net to the root of the block's tree as one capacitance in the view (11.8 fF), which your clock driver sees whole.
 
-.. list-table:: Worst slack at the top's pins, flat timing against the views, SS (release 1.1's layout, run 017)
+.. list-table:: Worst slack at the top's pins, flat timing against the views, SS (run 018)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -627,39 +627,39 @@ The top's views were timed against flat timing of both levels' netlists and extr
      - Hold, flat
      - Hold, view
    * - host inputs
-     - 78.8 ps
-     - 79.5 ps
-     - 58.5 ps
-     - 55.4 ps
+     - 111.7 ps
+     - 112.2 ps
+     - 59.9 ps
+     - 57.4 ps
    * - host outputs
-     - 230.2 ps
-     - 225.8 ps
-     - 69.7 ps
-     - 69.7 ps
+     - 125.2 ps
+     - 121.2 ps
+     - 68.0 ps
+     - 68.3 ps
    * - channel inputs
-     - 589.4 ps
-     - 588.8 ps
-     - 147.0 ps
-     - 144.3 ps
+     - 508.6 ps
+     - 507.9 ps
+     - 126.6 ps
+     - 124.5 ps
    * - ring inputs
-     - 3,385.5 ps
-     - 3,385.5 ps
-     - 200.9 ps
-     - 198.8 ps
+     - 3,616.6 ps
+     - 3,617.0 ps
+     - 276.3 ps
+     - 273.7 ps
    * - ring outputs
-     - 3,397.2 ps
-     - 3,393.7 ps
-     - 530.8 ps
-     - 530.6 ps
+     - 3,324.4 ps
+     - 3,321.4 ps
+     - 536.2 ps
+     - 536.6 ps
    * - scan inputs, shift
-     - 3,607.5 ps
-     - 3,605.9 ps
-     - 89.1 ps
-     - 86.7 ps
+     - 3,794.0 ps
+     - 3,789.8 ps
+     - 62.1 ps
+     - 60.1 ps
    * - scan outputs, shift
-     - 3,522.8 ps
-     - 3,519.9 ps
-     - 162.2 ps
-     - 160.2 ps
+     - 3,638.4 ps
+     - 3,635.8 ps
+     - 155.2 ps
+     - 153.9 ps
 
 The macro timing rests on a typical-only view with a 10 % derate, so every figure in the Liberty views that involves a macro is an estimate.
