@@ -227,8 +227,28 @@ Each run that decided something has a short record beside this page. The layout 
      - 0 router violations
      - pass, 605 of 1,512 windows in 5 draws
      - 9,567.5
+   * - 018
+     - wmb_port
+     - 3cdc009
+     - whole sign-off run: SIGNOFF PASS, laid out again for the new reset budgets
+     - +51.2 at sign-off
+     - 0
+     - +8.6 at sign-off
+     - 0 router violations
+     - pass, 36 of 117 windows
+     - 3,575.2
+   * - 018
+     - wmb_top (boundary ECO)
+     - 3cdc009
+     - laid out again from the RTL of PF-1 to PF-3, timing ECO and boundary ECO; whole sign-off run not ended when recorded, 22 checks passed and none failed
+     - +67.8 at sign-off (flat +51.9)
+     - 0
+     - +8.8 at sign-off (flat +8.9 at FF)
+     - 0 router violations
+     - pass, 303 of 1,512 windows
+     - 10,003.8
 
-All setup figures up to run 004 are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Runs 005 to 017 are timed on the built tree and extracted routes, in both modes at SS and FF. The top's cell area counts its own cells, not the ports or the macros. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
+All setup figures up to run 004 are at the SS corner with ideal clocks, 5 % derates and the setup uncertainty, on placement estimates. Runs 005 to 018 are timed on the built tree and extracted routes, in both modes at SS and FF. The top's cell area counts its own cells, not the ports or the macros. Run 001 was made from the tree of commit 1fc5a3c with the reset-input change of run 002's commit.
 
 Review findings
 ---------------
@@ -263,3 +283,25 @@ The findings of the review of release 1.0's hand-off stand in the design review,
    * - RV-12
      - DRC coverage of the top and the port
      - 017 (port 11 draws, top 5 draws on the ECO)
+
+The findings at the pins stand in the design review, section Findings at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Finding
+     - Subject
+     - Run
+   * - PF-1
+     - D2H credits from the first edge after a core reset
+     - 018 (top bench ``reset``)
+   * - PF-2
+     - merged writes under a stream of snoops
+     - 018 (top bench ``snoop_stream``)
+   * - PF-3
+     - ``DirtyEvict`` requests in turn
+     - 018 (top bench ``credit``)
+   * - PF-4
+     - the top's share of each reset path
+     - 018 (``make reset-budget-top``, ``make reset-budget-fails``)
