@@ -33,7 +33,7 @@ First round
      - A core reset alone clears the tracker and the credit counters while the host still holds requests, credits and a snoop. Credits are then over-counted and a late ``GO`` lands in a new entry.
      - serious
      - A core reset is always a link reset. The controller discards messages in flight and advertises its credits afresh.
-     - ``wmb_top_tb +test=reset``, core reset in mid-traffic with the host model's link reset, an access in the first cycle after it and the controller's credits from the first edge that samples ``core_rst_n`` high, and ``+test=reset_credit`` (PF-1)
+     - ``wmb_top_tb +test=reset``, core reset in mid-traffic with the host model's link reset, an access in the first cycle after it and the controller's credits from the first edge that samples ``core_rst_n`` high (PF-1)
    * - DR-4
      - A missing beat stalls in L1 until its victim is read out by a bubble from F, which can never pass the stalled beat. ``ch_ready`` stays low at the first set conflict.
      - serious
@@ -324,7 +324,7 @@ Release 1.0's hand-off was read as the chip's integrator reads it, and these fau
 Findings at the pins
 --------------------
 
-Release 1.1's RTL was simulated at the block's pins against the Interface chapter, and these faults were found. The fixes changed the top's RTL and constraints, and the top was laid out again from them.
+Release 1.1's RTL was simulated at the block's pins against the Interface chapter, and these faults were found. The fixes changed the top's RTL and both levels' constraints, and both levels were laid out again (run 018).
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +339,7 @@ Release 1.1's RTL was simulated at the block's pins against the Interface chapte
      - The D2H credit input flip-flops and counters were held in the synchronized core reset, which ends two edges after ``core_rst_n`` is sampled high, so credits returned at those two edges were lost. With the least 2 data credits advertised there, no write was issued again.
      - serious
      - The credit input flip-flops have no reset, and while in reset each counter holds only the credit registered at the edge before. Counting therefore starts with the credits sampled at the first edge that samples ``core_rst_n`` high.
-     - ``wmb_top_tb +test=reset_credit``, credits from that edge and from the next, and ``+test=reset``
+     - ``wmb_top_tb +test=reset``, whose last cases return the credits from that edge and from the next (also alone as ``+test=reset_credit``)
    * - PF-2
      - A ``MERGED`` line waited while any snoop was in the block. A host that sends a snoop whenever it holds a snoop credit keeps the queue from emptying, so no ``DirtyEvict`` went out, all 64 buffer lines filled and every channel stalled.
      - serious
@@ -349,7 +349,7 @@ Release 1.1's RTL was simulated at the block's pins against the Interface chapte
      - The pointer over ``MERGED`` lines moved on in every cycle, so a request credit went to whichever line it held at the time. Under load a merged line waited while hundreds of later lines were written.
      - minor
      - The pointer stays on its line until that line writes or leaves ``MERGED``, so ``DirtyEvict`` requests rotate over the CQIDs and at most 63 others go ahead of a waiting line.
-     - ``wmb_top_tb +test=evict_turns``
+     - ``wmb_top_tb +test=credit``, whose last case writes twelve merged lines one credit at a time (also alone as ``+test=evict_turns``)
    * - PF-4
      - The top's bound on the reset wires to the ports' pins was outranked by the whole-period bounds from the reset pins, so neither level's sign-off held its share of a reset path. ``core_rst_n`` reached ``u_port0`` with about 730 ps of wire, where the port's bound leaves the top 150 ps.
      - minor
