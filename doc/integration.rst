@@ -469,7 +469,7 @@ Every routed offset lies within 20 ps of its plan and under the 150 ps limit. Th
 Open items and limits
 ---------------------
 
-Release 1.0 is signed off: from a clean checkout, the sign-off command under its release bars gives SIGNOFF PASS on ``wmb_port`` and ``wmb_top`` (run 016). Release 1.1 hands off the boundary ECO on release 1.0's top (run 017). The table collects every known limit and miss. The sign-off pending list is empty.
+The current design corrects the faults of the design review's section Findings at the pins, and both levels were laid out again (run 018). The port's sign-off gives SIGNOFF PASS. The top's sign-off run of run 018 had passed every check that had reported when these notes were written, and had not ended. Release 1.0 (run 016), signed off from a clean checkout under the release bars, and release 1.1 (run 017) stand at their own commits. The table collects every known limit and miss. The sign-off pending list is empty.
 
 .. list-table::
    :header-rows: 1
@@ -479,14 +479,14 @@ Release 1.0 is signed off: from a clean checkout, the sign-off command under its
      - Figure or state
      - Where it stands
    * - timing views against flat timing
-     - within 5.0 ps at SS, TT and FF for every group of pins. The largest difference is 4.4 ps on host output setup at SS (run 017)
+     - within 5.0 ps at SS, TT and FF for every group of pins. The largest difference is 4.2 ps on scan input setup at SS (run 018)
      - closed (see Hand-off views)
    * - DRC coverage
-     - the deck runs on a sample of windows. On release 1.1's top, 5 draws checked 605 of the 1,512 windows with 0 violations, among them every window of the ECO's changed cells, and 907 have not been drawn, 610 of them over the ports (run 017). The port's own check drew 90 of its 117 windows in 11 draws (run 017). Release 1.0's 14 draws checked 936 of the top's windows (run 016)
+     - the deck runs on a sample of windows. On the current layouts sign-off's draw checked 303 of the top's 1,512 windows and 36 of the port's 117, with 0 violations, and no further seeds were drawn (run 018). On earlier layouts 5 draws checked 605 of release 1.1's top windows and 11 draws 90 of the port's (run 017), and 14 draws 936 of release 1.0's top windows (run 016)
      - passed on the windows drawn
    * - ``make signoff`` end to end
-     - run once from a clean checkout of release 1.0 under the release bars (run 016). Release 1.1's run from a clean checkout has not been made yet. The top's sign-off run spends hours in two timing audits that trace each of its 2,392 signal ports by itself on one thread, and with other work beside it the second audit waited for the first, so that run takes five to seven hours (run 017)
-     - open for release 1.1
+     - run once from a clean checkout of release 1.0 under the release bars (run 016). The current design's run 018 was made in a build folder that held its layouts, with ``--record``, and no release run has been made of it. The top's sign-off run spends hours in two timing audits that trace each of its signal ports by itself on one thread, the second after the first
+     - open
    * - spine height (design review DR-30)
      - 84.24 um against the planned 40 to 70 um, because synthesis merges the line selection at the spine's east end. The die is 24 um taller than planned
      - not changed in this release
@@ -503,20 +503,20 @@ Release 1.0 is signed off: from a clean checkout, the sign-off command under its
      - kept by the bench's master and not tested against a master that breaks it
      - the master must keep it (see Register ring)
    * - held merged write (design review DR-38)
-     - the host protocol model takes each address's snoop on its own, without the block's queue, and does not reach the case. The top bench's ``reset`` run of seed 6 covers it
+     - the host protocol model takes each address's snoop on its own, without the block's queue, and does not reach the case. The top bench's ``reset`` run of seed 6 covers it, and ``snoop_stream`` the bound on the wait (PF-2)
      - covered by the bench only
    * - snoop at the same edge as a ``GO`` or write completion
      - the top bench accepts either answer where a snoop meets a ``GO`` or a write completion at the same edge
      - bench limit
    * - surviving mutants
-     - two at each level, none of them visible at the pins. The benches catch 96.7 % of all mutants and 95.0 % in control logic at both levels, against 85 % and 70 % (CI, commit 7ad1764)
-     - accepted. The reasons are in the Testbenches guide, section Mutants that survive
+     - in run 018 the benches caught 96.7 % of all mutants and 95.0 % in control logic in the port's draw, and 96.7 % and 90.0 % in the top's, against 85 % and 70 %. Two of the top's three survivors and both of the port's are not visible at the pins. The third inverts ``r_valid`` in the port's read-out request of queued lines, and whether a check at the pins can catch it has not been settled
+     - open
    * - D2H rate after the read-out change (design review DR-37)
      - 54.40 GB/s for seeds 1 to 12, run with Verilator only. The four-state simulator has not run the workload since the change
      - stands
    * - bench fault list
-     - every listed fault fails its run. The last two, the port's read-out before DR-37 and the top's merged write before DR-38, failed on the earlier RTL. Sign-off's bench check passed 18 of 18 items on the port and 24 of 24 on the top (run 014)
-     - closed in run 014
+     - every listed fault fails its run. The port's read-out before DR-37 and the top's merged write before DR-38 failed on the earlier RTL, and the three faults PF-1 to PF-3 on release 1.1's RTL. Sign-off's bench check passed 18 of 18 items on the port and 25 of 25 on the top (run 018)
+     - closed in run 018
 
 Hand-off views
 --------------
