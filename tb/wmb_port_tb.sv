@@ -1169,6 +1169,55 @@ module wmb_port_tb;
     wait_lines_out(4000);
     ring_write(8'h00, 32'd0);
 
+    // Two full lines of one address fill both ways of its set with pending
+    // slots, whatever the set, so a third beat of it stalls until the first
+    // is read out of the queue. The held bus keeps the line bus register full,
+    // and the queued lines must still leave once it is released.
+    note("a beat stalled behind two queued lines of its address, with the line bus held");
+    begin
+      bit [45:0] ahead[2];
+      bit [45:0] twice;
+      bit [31:0] stalls_before;
+      bit [31:0] stalls_after;
+      int lines_before;
+      int twice_full;
+
+      // Fill the bus and its register, then queue the address twice
+      ready_mode = 0;
+      ring_read(8'h18, stalls_before);
+      lines_before = log_addr.size();
+      foreach (ahead[k]) begin
+        ahead[k] = fresh_address();
+        push_full_line(ahead[k]);
+      end
+      twice = fresh_address();
+      push_full_line(twice);
+      push_full_line(twice);
+      feed.push(bytes.fragment(twice, 8, 4, 2));
+      wait_taken();
+      wait_core(80);
+
+      // Check that the third beat waited behind the held bus
+      ring_read(8'h18, stalls_after);
+      note($sformatf("CONFLICTS rose by %0d behind the held bus", stalls_after - stalls_before));
+      if (stalls_after - stalls_before < 60)
+        fail($sformatf("the third beat of %h stalled for %0d cycles behind the held bus", twice,
+                       stalls_after - stalls_before));
+
+      // Release the bus and time out the third beat's line
+      ready_mode = 1;
+      ring_write(8'h00, 32'd1);
+      wait_lines_out(4000);
+      twice_full = 0;
+      for (int i = lines_before; i < log_addr.size(); i++)
+        if (log_addr[i] == twice && log_full[i])
+          twice_full++;
+      if (log_addr.size() - lines_before != 5 || twice_full != 2)
+        fail($sformatf("%0d lines left after the release, %0d of them full lines of %h, expected 5 and 2",
+                       log_addr.size() - lines_before, twice_full, twice));
+      ring_write(8'h00, 32'd0);
+    end
+
     // Pick a third set with three members
     spare_set = -1;
     foreach (set_groups[g])

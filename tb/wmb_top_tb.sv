@@ -1760,6 +1760,46 @@ module wmb_top_tb;
     flush_and_check(1);
   endtask
 
+  // Stall a beat behind two queued lines of its address on every port
+  //
+  // Two full lines of one address leave both ways of its set pending,
+  // whatever the set, so a third beat of it stalls in lookup until the
+  // first is read out of the port's queue. The grants are stopped while the
+  // lines queue, and each round releases them one core cycle later.
+  task automatic check_queued_stall(int rounds);
+    note($sformatf("a beat stalled behind two queued lines of its address on every port, %0d rounds", rounds));
+    snoops_on = 0;
+    wait_quiet();
+    for (int round = 0; round < rounds; round++) begin
+      bit [45:0] twice;
+      string first_difference;
+      int differences;
+
+      // Stop the grants and queue one address twice on every channel
+      ring_write(0, 8'h00, 32'd0);
+      for (int c = 0; c < 8; c++) begin
+        push_full_line(c, fresh_address(c));
+        push_full_line(c, fresh_address(c));
+        twice = fresh_address(c);
+        push_full_line(c, twice);
+        push_full_line(c, twice);
+        feeds[c].push(bytes.fragment(twice, 8, 4, 2));
+      end
+      wait_channels();
+      wait_core(40 + round);
+
+      // Release the grants and compare host memory once the block is quiet
+      ring_write(0, 8'h00, 32'd1);
+      wait_quiet();
+      differences = expected.compare(first_difference);
+      if (differences != 0) begin
+        fail($sformatf("host memory differs in %0d lines after round %0d, first at %s", differences, round,
+                       first_difference));
+        break;
+      end
+    end
+  endtask
+
   // Test: merges at the top while H2D data arrives
   task automatic test_merge();
     host.go_delay_max = 6;
@@ -1797,6 +1837,7 @@ module wmb_top_tb;
       join_none
     end
     wait (running == 0);
+    check_queued_stall(12);
 
     note("more lines than a port holds, with timeouts off");
     snoops_on = 0;
