@@ -509,8 +509,8 @@ The current design corrects the faults of the design review's section Findings a
      - the top bench accepts either answer where a snoop meets a ``GO`` or a write completion at the same edge
      - bench limit
    * - surviving mutants
-     - in run 018 the benches caught 96.7 % of all mutants and 95.0 % in control logic in the port's draw, and 96.7 % and 90.0 % in the top's, against 85 % and 70 %. Two of the top's three survivors and both of the port's are not visible at the pins. The third inverts ``r_valid`` in the port's read-out request of queued lines, and whether a check at the pins can catch it has not been settled
-     - open
+     - in run 018 the benches caught 96.7 % of all mutants and 95.0 % in control logic in the port's draw, and 96.7 % and 90.0 % in the top's, against 85 % and 70 %. Two of the top's three survivors and both of the port's are not visible at the pins. The third inverts ``r_valid`` in the port's read-out request of queued lines and deadlocks the port. The top's ``merge`` run now has a case that fails on it, and sign-off's mutant check has not been run again since
+     - see the Testbenches guide, section Mutants that survive
    * - D2H rate after the read-out change (design review DR-37)
      - 54.40 GB/s for seeds 1 to 12, run with Verilator only. The four-state simulator has not run the workload since the change
      - stands
