@@ -193,7 +193,7 @@ Besides these, ``lock``, ``rebuilt``, ``size``, ``design``, ``structure``, ``cov
    shift  SS     setup  scan_clk        3426.8  u_port7 -> ring_out_data[27]
    shift  FF     hold   scan_clk           8.8  u_line_buffer.slot_data_1[336]$_DFF_P_ -> u_line_buffer.slot_data_0[336]$_DFF_P_
 
-The mutant check drew three survivors in the top's run. Two are known and explained in the Testbenches guide (section Mutants that survive). The third inverts ``r_valid`` in the port's read-out request (``wmb_evict``, in ``u_port7``), which the port's own draw does not reach.
+The mutant check drew three survivors in the top's run. Two are known and explained in the Testbenches guide (section Mutants that survive). The third inverts ``r_valid`` in the port's read-out request (``wmb_evict``, in ``u_port7``), which the port's own draw does not reach. It deadlocks the port at the pins and the port bench's ``conflict`` run catches it, but the top bench never reached the condition. Commit d96759b adds a case to the top's ``merge`` run that fails on it, with port 7 mutated in a copy of the RTL, and to the port's ``conflict`` run. Both benches pass on the design (25 of 25 and 18 of 18 items in sign-off's bench check), and sign-off's mutant check has not been run again.
 
 
 
