@@ -4,19 +4,19 @@ wmb_port,bench_backlog_ingress_gbps,6.8
 wmb_port,bench_ingress_gbps,6.8
 wmb_port,bench_stream_egress_gbps,6.8
 wmb_port,bench_stream_ingress_gbps,6.8
-wmb_port,cell_area_um2,3565.33
+wmb_port,cell_area_um2,3575.22
 wmb_port,core_area_um2,9795.89
 wmb_port,die_area_um2,10240.1
 wmb_port,excepted_endpoints,424
 wmb_port,exceptions,20
-wmb_port,hold_slack_ns,0.008613
-wmb_port,max_delays_ns,17.002
+wmb_port,hold_slack_ns,0.008575
+wmb_port,max_delays_ns,13.676
 wmb_port,period_ns,1.176
-wmb_port,power_mw,70.7313
-wmb_port,setup_slack_ns,0.059815
+wmb_port,power_mw,70.7414
+wmb_port,setup_slack_ns,0.051226
 wmb_port,synth_cells,17110
 wmb_port,timed_endpoints,26466
-wmb_port,wire_length_um,170026
+wmb_port,wire_length_um,172138
 wmb_top,bench_d2h_gbps,54.4
 wmb_top,cell_area_um2,9554.07
 wmb_top,core_area_um2,142549
