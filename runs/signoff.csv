@@ -18,16 +18,16 @@ wmb_port,synth_cells,17110
 wmb_port,timed_endpoints,26466
 wmb_port,wire_length_um,172138
 wmb_top,bench_d2h_gbps,54.4
-wmb_top,cell_area_um2,9554.07
+wmb_top,cell_area_um2,10003.8
 wmb_top,core_area_um2,142549
 wmb_top,die_area_um2,145839
 wmb_top,excepted_endpoints,198
-wmb_top,exceptions,19
-wmb_top,hold_slack_ns,0.010259
-wmb_top,max_delays_ns,13.826
+wmb_top,exceptions,21
+wmb_top,hold_slack_ns,0.008837
+wmb_top,max_delays_ns,15.476
 wmb_top,period_ns,1.176
-wmb_top,power_mw,620.399
-wmb_top,setup_slack_ns,0.075863
-wmb_top,synth_cells,39275
-wmb_top,timed_endpoints,50008
-wmb_top,wire_length_um,1.40825e+06
+wmb_top,power_mw,620.944
+wmb_top,setup_slack_ns,0.067823
+wmb_top,synth_cells,40959
+wmb_top,timed_endpoints,51048
+wmb_top,wire_length_um,1.44001e+06
