@@ -469,7 +469,7 @@ Every routed offset lies within 20 ps of its plan and under the 150 ps limit. Th
 Open items and limits
 ---------------------
 
-The current design corrects the faults of the design review's section Findings at the pins, and both levels were laid out again (run 018). The port's sign-off gives SIGNOFF PASS. The top's sign-off run of run 018 had passed every check that had reported when these notes were written, and had not ended. Release 1.0 (run 016), signed off from a clean checkout under the release bars, and release 1.1 (run 017) stand at their own commits. The table collects every known limit and miss. The sign-off pending list is empty.
+The current design corrects the faults of the design review's section Findings at the pins, and both levels were laid out again (run 018). The port's sign-off gives SIGNOFF PASS. The top's sign-off gives SIGNOFF PASS (run 018). Release 1.0 (run 016), signed off from a clean checkout under the release bars, and release 1.1 (run 017) stand at their own commits. The table collects every known limit and miss. The sign-off pending list is empty.
 
 .. list-table::
    :header-rows: 1

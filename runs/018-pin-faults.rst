@@ -166,7 +166,7 @@ Two steps failed, and both were mended by commits after 3cdc009:
 - ``make top-from-views`` found the rebuilt top's GDS, abstract, latency and skew lists and Liberty views different from ``build/wmb_top``'s, while its DEF, SPEF and every file of the boundary ECO were equal. The files in ``build/wmb_top`` stood from the timing ECO's first pass, because ``make handoff`` reads only the ECO's. Commit 953dee1 makes the target build them first, and ``make top-from-views`` then found every file of the top and the ECO equal.
 - ``make handoff-sdc-check`` failed in the top's shift mode, with every group 1.2 ps off the working constraints at SS and 1.1 ps at FF. The hand-off file named the ``scan_clk`` register that stayed closest to each corner's register nearest the mean, 1.22 ps away, and no register came within 1.0 ps at SS and FF alone (1.11 ps at best). Commit 9fdaa3c moves each budget by its register's mean offset and picks the register whose offset spreads least. The top's ``scan_clk`` then counts from ``u_arbiter.line_data[385]`` with -9.75 ps and -7.76 ps of offset and 0.63 ps left. ``make handoff`` and ``make handoff-sdc-check handoff-sdc-fails`` were run again: every group of both levels in both modes within 0.6 ps at SS and FF, and both bad cases refused.
 
-The top's run started at 06:55, beside the steps above. These checks had passed when this record was written (seconds from the start):
+The top's run started at 06:55, beside the steps above, and ended at 12:28 with SIGNOFF PASS (seconds from the start):
 
 .. code-block:: text
 
@@ -181,8 +181,15 @@ The top's run started at 06:55, beside the steps above. These checks had passed 
            note: the deck ran on 303 of the die's 1512 windows; --seed draws others
    PASS  power        13 of 13 items passed, 5382 s
    PASS  slack        36 of 36 items passed, 5913 s
+   PASS  exceptions   3 of 3 items passed, 18895 s
+   PASS  clocks       13 of 13 items passed, 18895 s
+   PASS  constrained  19 of 19 items passed, 18899 s
+   PASS  sdc          30 of 30 items passed, 18900 s
+   PASS  ir           2 of 2 items passed, 19554 s   (VDD 1.45 %, VSS 1.59 % at 621 mW)
+   PASS  routing      6 of 6 items passed, 19959 s
+   SIGNOFF PASS wmb_top: 31 passed; not applicable: antenna, faults, record
 
-Besides these, ``lock``, ``rebuilt``, ``size``, ``design``, ``structure``, ``coverage``, ``crossings``, ``placement``, ``grid``, ``parasitics``, ``electrical`` and ``corners`` passed, 22 in all, with ``antenna`` not applicable. The boundary ECO's ``frozen`` check kept pins, outline, clock tree and logic against the routed top. The timing sessions of the six scenes ended 1 h 39 min into the run, and the shift-mode audit then started on one thread, tracing each of the top's ports by itself at about 40 ports a minute. The functional audit waits for it. The worst paths of sign-off's own reports (``scripts/worst_paths.py``):
+Besides these, ``lock``, ``rebuilt``, ``size``, ``design``, ``structure``, ``coverage``, ``crossings``, ``placement``, ``grid``, ``parasitics``, ``electrical`` and ``corners`` passed, as well as ``macros``, ``levels`` and ``goals``, 31 in all, with ``antenna``, ``faults`` and ``record`` not applicable. The boundary ECO's ``frozen`` check kept pins, outline, clock tree and logic against the routed top. The timing sessions of the six scenes ended 1 h 39 min into the run. The shift-mode audit then ran from 08:34 to 10:15 and the functional audit from 10:15 to 12:10, each on one thread, tracing each of the top's ports by itself, once before and once after the exceptions, at 20 to 100 ports a minute. The functional audit waited for the shift audit, although the machine was otherwise idle. The worst paths of sign-off's own reports (``scripts/worst_paths.py``):
 
 .. code-block:: text
 
@@ -203,5 +210,5 @@ What was not run
 - No release run was made: this ``make signoff`` ran with ``--record`` in a build folder that held the layouts, not from a clean checkout under the release bars.
 - DRC: only sign-off's own draw, 303 of the top's 1,512 windows and 36 of the port's 117. No further seeds were drawn on these layouts.
 - The new bench cases ran in Verilator only, in sign-off's bench, gate-level and mutant checks. The four-state simulator has not run them. ``bench_d2h_gbps`` was measured for seed 1 only.
-- The top's IR drop with the memories at the specification's power reads the top's sign-off power, so it runs after that run.
+- The top's IR drop with the memories at the specification's power reads the top's sign-off power, so it ran after that run and had not ended when this record landed.
 - The ECO stage's new second marker pass, which also unroutes the nets near a marker, ran only on the first attempt, which still had the 50 ps channel share. On the final layout the ECO's first round left no marker, so that pass did not run.

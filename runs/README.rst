@@ -240,7 +240,7 @@ Each run that decided something has a short record beside this page. The layout 
    * - 018
      - wmb_top (boundary ECO)
      - 3cdc009
-     - laid out again from the RTL of PF-1 to PF-3, timing ECO and boundary ECO; whole sign-off run not ended when recorded, 22 checks passed and none failed
+     - laid out again from the RTL of PF-1 to PF-3, timing ECO and boundary ECO; whole sign-off run: SIGNOFF PASS, 31 checks, 5 h 33 min
      - +67.8 at sign-off (flat +51.9)
      - 0
      - +8.8 at sign-off (flat +8.9 at FF)
