@@ -413,7 +413,7 @@ A line is freed when its write completes, when a snoop takes its data, or on ``G
 
 A line stops taking merges in the cycle in which it is read for its write or for a snoop's data. From that cycle it counts as ``WRITE_PEND`` for every line that arrives, so a line that would have merged into it becomes the newer line instead.
 
-For each address there is at most one line in ``OWN_WAIT``, ``MERGED`` or ``WRITE_PEND`` (the older line) and at most one in ``PARKED`` or ``WAIT_RDOWN`` (the newer line). A newer line makes no request until the older line is freed. A line's first request (``ItoMWr`` or ``RdOwn``) goes out in grant order, so a line that waits for credit or for its older line holds back the first requests granted after it. A ``DirtyEvict`` of a ``MERGED`` line does not wait in that order, and ``DirtyEvict`` requests take turns among themselves in CQID order. Each goes to the first waiting ``MERGED`` line above the CQID last written in this way, wrapping from 63 to 0, so at most 63 others are written ahead of a waiting line.
+For each address there is at most one line in ``OWN_WAIT``, ``MERGED`` or ``WRITE_PEND`` (the older line) and at most one in ``PARKED`` or ``WAIT_RDOWN`` (the newer line). A newer line makes no request until the older line is freed. A line's first request (``ItoMWr`` or ``RdOwn``) goes out in grant order, so a line that waits for credit or for its older line holds back the first requests granted after it. A ``DirtyEvict`` of a ``MERGED`` line does not wait in that order, and ``DirtyEvict`` requests take turns among themselves, so at most 63 others are written ahead of a waiting ``MERGED`` line. Which waiting line goes next is otherwise free.
 
 Every buffer line is held from its grant until its write completes. The full rate of one line per core cycle needs the controller to complete writes within 57 core cycles (67 ns) of their issue. With a longer completion time of C cycles the rate is 64/(C + 7) lines per cycle. The 7 cycles run from a line's grant to its issue and from its completion to the buffer line's next grant.
 
